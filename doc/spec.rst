@@ -1,0 +1,292 @@
+Lowland-BTB design specification
+================================
+
+Lowland-BTB is the branch target buffer of one application processor core. For each
+64-byte fetch packet it returns the first taken branch at or after the fetch offset, its
+type and its 46-bit target, five cycles after the request from L0 and six cycles after it
+from the main and indirect tables. Four identical banks, one per 16-byte quarter of the
+packet, are hardened partitions (``btb_bank``, instances ``u_bank0`` to ``u_bank3``). The top
+(``btb_top``) picks the first taken branch over the quarters, holds the indirect table, queues
+branch resolutions and keeps a generation for each of the 32 context slots, so that a
+recycled slot's old entries miss at once without a flush. A scrubber clears the old
+entries in idle cycles.
+
+What the ports and registers show is defined in the interface description (Lowland-BTB
+interface). This page describes how the block does it.
+
+Levels and units
+----------------
+
+=========  ==================  ===========================================================
+Level      Module              Contents
+=========  ==================  ===========================================================
+btb_bank   btb_l0              ``L0_ENTRIES`` entries in flops, search, first hit in the
+                               quarter, target select, fill, rewrite, clear by slot
+btb_bank   btb_main_table      four ``btb_sram_256x128``, the 8-way compare
+btb_bank   btb_bank_merge      first hit of the quarter from L0 and main, in the compare
+                               cycle
+btb_bank   btb_bank_maint      read-modify-write for updates and scrub, fill control and
+                               its drop rules, shadow copy of the 32 generations
+btb_bank   btb_bank            the partition
+btb_top    btb_fetch_stage     fetch input registers and prediction output registers
+btb_top    btb_epoch           generations, counts, recycle handshake, sweep state
+btb_top    btb_update_queue    receiving register and 8-entry queue of resolutions
+btb_top    btb_maint_sched     initial clear, slot use, job order, request bus to banks
+btb_top    btb_indirect        two ``btb_sram_256x128``, 4-way compare, its own RMW
+btb_top    btb_select          early and final first-hit select over the four quarters
+btb_top    btb_apb             APB4 slave on ``apb_clk`` and its responder on ``clk``
+btb_top    btb_top             the block, with the reset sequencer
+both       btb_sram_256x128    wrapper of the kit's ``fakeram_256x128``
+both       btb_clock_gate      wrapper of the kit's ICG cell
+both       btb_sync            two-flop synchronizer
+both       btb_reset_sync      reset synchronizer (two flops, test-mode hold)
+=========  ==================  ===========================================================
+
+There are 18 SRAMs, 16 in the banks and 2 at the top, all ``fakeram_256x128``. The kit's
+Liberty view of it is typical only, so every figure that depends on SRAM timing is an
+estimate, and timing derates the SRAM by 10%.
+
+Pipeline
+--------
+
+Edges are numbered from the edge ``t`` that accepts a lookup (see the interface description,
+Lookup). Slot ``t`` is the top's cycle after edge ``t``. Every bank input ends in a bank flop
+and every bank output starts at one, so each long wire has a cycle of its own.
+
+=====  =====================  ==========================================  ================
+Cycle  Where                  Work                                        Registered at
+=====  =====================  ==========================================  ================
+0      pins                   request                                     fetch registers,
+                                                                          edge ``t``
+1      top (slot ``t``)       generation read, masks, hashes, free-slot   bank inputs,
+                              choice, request bus to the banks and the    indirect SRAM
+                              indirect SRAMs                              read, ``t+1``
+2      bank, indirect         L0 search, first hit and select; main set   ``early_``
+                              to the SRAM pins; indirect 4-way compare    (``t+2``); main
+                                                                          SRAM read;
+                                                                          indirect result
+3      bank, top              SRAM read, 8-way compare and quarter merge  ``res_`` and fill
+                              (bank); ``early_`` and indirect result to   (``t+3``); hub
+                              the hub                                     early registers
+4      top, bank              early select; ``res_`` to the hub; L0 fill  early prediction
+                              write in the bank                           out, hub final
+                                                                          registers
+                                                                          (``t+4``)
+5      top                    final select, indirect target               final prediction
+                                                                          out (``t+5``)
+=====  =====================  ==========================================  ================
+
+The early prediction is at the pins in cycle 5 and the final one in cycle 6. The L0 match
+and target select sit in one cycle inside the partition (cycle 2), and so do the main SRAM
+read and its 8-way tag, slot and generation compare (cycle 3).
+
+Maintenance operations use the same request path. A free slot at the top (no lookup in the
+fetch registers) carries one operation to the banks; in the bank it reaches the SRAMs one
+edge later than at the indirect table:
+
+=========  =====================  =========================  =============================
+Op         Bank SRAM (slot ``e``)  Indirect SRAM             Other effects
+=========  =====================  =========================  =============================
+CLEAR      write 0 at ``e+2``      write 0 at ``e+1``         none
+UREAD      read at ``e+2``         read at ``e+1``            L0 search in the cycle after
+                                                             ``e+1``; merged row and victim
+                                                             registered at ``e+3``
+UWRITE     write at ``e+2``        write at ``e+1``           L0 rewrite at ``e+2``
+SREAD      read at ``e+2``         read at ``e+1``            cleaned row registered at
+                                                             ``e+3``
+SWRITE     write at ``e+2``        write at ``e+1``           none
+=========  =====================  =========================  =============================
+
+Bank interface
+--------------
+
+The four banks share one request bus but for ``req_op``, which the top drives per bank. A
+bank has no identity of its own.
+
+====================  ====  =========================================================
+Port                  Dir   Meaning (captured at ``t+1`` for slot ``t``)
+====================  ====  =========================================================
+clk, rst_n            in    clock; synchronous reset from the top, active low
+scan_en, test_mode    in    test controls
+scan_in[7:0]          in    chain inputs
+scan_out[7:0]         out   chain outputs
+req_lookup            in    a lookup in this slot
+req_op[2:0]           in    0 none, 1 CLEAR, 2 UREAD, 3 UWRITE, 4 SREAD, 5 SWRITE
+req_row[7:0]          in    SRAM row of the operation (for a lookup, ``P[7:0]``)
+req_pkt[41:0]         in    packet of the lookup or update
+req_slot[4:0]         in    slot of the lookup or update
+req_gen[2:0]          in    generation of the lookup or update
+req_mask[3:0]         in    positions at or after the fetch offset, for a lookup
+req_tag[11:0]         in    ``T(P)`` of the lookup or update
+req_pos[1:0]          in    position of the update's branch
+req_type[1:0]         in    entry type the update writes; 0 for a removal
+req_offset[41:0]      in    target offset the update writes (0 when far)
+epoch_valid           in    a bump, one cycle
+epoch_slot[4:0]       in    its slot
+epoch_gen[2:0]        in    the slot's new generation
+early_hit             out   L0 result of the slot two edges earlier (from ``t+2``)
+early_pos[1:0]        out
+early_type[1:0]       out
+early_target[45:0]    out
+res_hit               out   quarter result (from ``t+3``)
+res_pos[1:0]          out
+res_type[1:0]         out
+res_target[45:0]      out
+====================  ====  =========================================================
+
+The top drives ``req_op`` only to bank ``Q`` for UREAD and UWRITE, and to every bank for CLEAR,
+SREAD and SWRITE. A bank's outputs are 0 in cycles with no lookup result. ``req_tag`` is
+computed once at the top so that the 34-bit fold is not repeated in four partitions.
+
+Bank
+~~~~
+
+L0. Each entry holds valid, slot, generation, packet, position, type and target (101 bits
+at 46-bit targets). In cycle 2 each entry compares valid, slot, generation and packet with
+the request and decodes its position against ``req_mask``, which gives a 4-bit hit vector
+per position. The first position with a hit wins, and an AND-OR select over the entries
+matching at that position gives type and target. The invariants (no two entries for one
+branch, see the interface description, L0 fills) keep that select one-hot. For UREAD the
+same compare, with the position in place of the mask and the generation ignored, gives the
+match vector that UWRITE rewrites. Each entry's flops sit behind a clock gate that opens
+for a fill, a rewrite or a clear of that entry.
+
+Main table. SRAM ``j`` holds ways ``2j`` (bits 63 to 0) and ``2j+1`` (bits 127 to 64), and row
+``s`` is set ``s``. In cycle 3 each way compares type, slot, generation and ``stored ^ req_tag``,
+and decodes the position; the first masked position with a hit wins. The merge then picks
+the first position of L0 and main hits (L0 wins a tie) and registers ``res_``. A result that
+uses SRAM data is qualified by the registered flag of the read that made it, since the
+kit's SRAM drives unknown data after a cycle without a read.
+
+Maintenance. UREAD registers the eight ways read, the victim and the update's fields, and
+UWRITE writes the SRAM that holds the victim (or the branch's way for a removal) with the
+merged 128-bit row, plus the L0 rewrite. SREAD registers the cleaned rows of all four SRAMs
+and SWRITE writes all four. The bank keeps a shadow of the 32 generations, updated from
+``epoch_`` at ``A+2`` for a bump at ``A``, which judges staleness for victims, scrubbing and fills.
+The L0 clear by slot happens at the same edge.
+
+Fills. A lookup's fill is registered at ``t+3`` and written at ``t+4`` into the lowest invalid
+entry, else entry ``lrr``. The drop rules of the interface description are computed in the
+bank: an update window flag set by UREAD's cycle 2 and cleared by UWRITE's, a flag for
+UWRITE in the slot after the lookup's, the shadow generation and the clear by slot, and a
+comparison with the two fills before it.
+
+Top
+~~~
+
+Fetch stage. Inputs are registered at the hub under their pins (edge ``t``) and predictions
+leave from registers there, so the fetch unit's budgets see only a flop at each pin.
+
+Epoch. ``gen``, ``old`` and ``new`` for 32 slots, the recycle handshake with its input
+registers, and the sweep running flag and completion. A bump is also registered onto
+``epoch_`` for the banks (arriving at ``A+1``) and into the indirect table's own copy of the
+generations (at ``A+1``), so that both judge staleness by the bumps up to the slot's edge.
+
+Update queue. A receiving register at the hub takes the bus, and an 8-entry queue behind it
+holds resolutions for issue. The count of waiting resolutions drives ``upd_ready``.
+
+Scheduler. It counts the 256 clear slots after release, then gives free slots to jobs by
+the rules of the interface description (Maintenance). It computes ``T(P)``, the mask, the far
+and removal decisions and the bank entry to write, and drives the request bus and the
+indirect table's operation.
+
+Indirect. Two SRAMs, ways ``2k`` and ``2k+1`` in SRAM ``k``. In cycle 2 it compares four ways and
+picks the hit with the smallest word at or after the offset, registered at ``t+2``, and sent
+to the hub in cycle 3. Its updates and scrubbing follow the same job slots as the banks,
+one edge earlier.
+
+Select. Early: the first quarter with an ``early_`` hit; a type-3 winner takes type and
+target from the indirect result if its word matches, else the prediction misses. Final:
+the same over ``res_``. ``CTRL.PRED_OFF`` forces misses.
+
+APB. The APB side captures an access and raises a request level into ``clk`` through
+``btb_sync``; the responder in the ``clk`` domain, reset by ``apb_rst_n`` synchronized to ``clk``,
+performs it (or answers with an error while the core is in reset), holds read data and error
+and raises an acknowledge level back. The APB side then completes with ``apb_pready`` and
+drops its request, and waits for the acknowledge to fall before the next one. The held
+fields are stable while a level crosses, so they need no synchronizer of their own.
+
+Reset sequencer. ``rst_n`` passes ``btb_reset_sync`` (two flops, the core reset from edge
+``k+1`` when edge ``k`` first samples it high). One register drives the banks' ``rst_n`` (released at
+``k+2``), and each bank registers it again (released at ``k+3``). A separate register chain
+releases the fetch port, the scheduler and the epoch logic at ``k+4``, after every bank is out
+of reset, so the first clear operation and the first lookup both reach banks that run.
+``fetch_ready`` rises at ``k+4``.
+
+Clocks, resets and modes
+------------------------
+
+==========  =========  =================================================================
+Clock       Period     Notes
+==========  =========  =================================================================
+clk         847 ps     1.18 GHz at SS, 0.63 V, 100 C; setup uncertainty 25 ps, hold 8 ps
+apb_clk     10 ns      asynchronous to ``clk``
+==========  =========  =================================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are 1. Resets are asynchronous at the pins, synchronized at the top, and
+synchronous everywhere else, because no scan flop of the kit has an asynchronous reset. In
+test mode the synchronized resets are held inactive, so that scan controls every flop.
+
+Clock gates (``btb_clock_gate``) serve L0 entries and wide pipeline registers, with their test
+enable on ``scan_en``. Scan is full: 8 chains per bank and 4 at the top (chains 0 to 2 on
+``clk``, chain 3 on ``apb_clk``), each at most 1,700 flops, and no chain mixes clocks. Chain
+``4 + 8q + i`` of the top's ports is chain ``i`` of bank ``q``.
+
+Sizes
+-----
+
+``L0_ENTRIES`` moves the bank's size most. 96 entries are planned and 48 to 112 are
+accepted, and only the hit rate moves with it. The value and the cell counts that chose it
+are recorded in the run records (runs/). The estimate is about 67,000 cells per
+partition and 25,000 at the top.
+
+Floorplan
+---------
+
+The outline's long edge is at least six times its short edge: the instruction cache lies on
+the north side and the decode and branch unit on the south. So the banks stand in a row.
+
+* West to east: a top region about 70 um wide with the indirect SRAMs as a facing pair
+  (pins toward a 20 um corridor for the compare), then banks 0 to 3 with 8 um channels
+  (12 um at most). A top strip about 30 um tall runs above the banks along the north edge,
+  with the request and result buses and their repeaters. Its middle is the hub, with the
+  fetch and prediction registers under their pins, the select, the epoch table, the queue
+  and the scheduler.
+* In a bank the four SRAMs form two facing pairs at the west and east ends, flush with the
+  south edge, each pair sharing a corridor for its compare. L0 takes the middle under the
+  bank's pins, which are all on the north edge on M5, the clock pin in the middle.
+* Pins of the top: fetch and prediction on the north edge; update bus and slot port on the
+  south edge, west third; APB, scan, clocks and resets on the west edge.
+* Layers: banks M1 to M6 with supply pins on M6; top signals M1 to M7 (only M7 over a
+  bank), M8 and M9 for power with supply pins on M9. Static IR drop is shared as 1.0% in the
+  bank and 1.0% at the top, with 3.5 mW per SRAM at full read rate.
+* Bank utilization, which must be 58% for the dense L0 wiring, is standard-cell area (taps,
+  tree and repair cells included, fill and decap left out) over the core area less the
+  SRAMs and their 2 um halos.
+
+The sizes are set in the flow's settings for each level, from the synthesized area.
+
+Timing budget per cycle
+-----------------------
+
+Slow corner, estimates (the SRAM figures rest on its typical-only view). A scan flop's
+clock-to-output is taken as 80 ps, setup plus uncertainty as 55 ps.
+
+=====================================  =========================================  =======
+Path                                   Estimate (ps)                              Total
+=====================================  =========================================  =======
+fetch pin to edge ``t``                340 outside, 40 wire, 55                   435
+cycle 1, hub to farthest bank input    80, generation mux 70, 300 um 170, 55      375
+cycle 1, hub to indirect SRAM          80, hash 80, 440 um 240, SRAM setup 40, 25  465
+cycle 2, L0 at 96 entries              80, fan-out 100, compare 110, position     675
+                                       and priority 120, select 150, wire 60, 55
+cycle 3, SRAM, compare and merge       240 (218 plus 10%), 40, 120, 110, 55, 55   620
+cycle 3, bank or indirect to hub       80, up to 440 um 240, 55                   375
+prediction register to pin             80, 40, 340 outside, 25                    485
+=====================================  =========================================  =======
+
+The bank's own constraints follow from these: its inputs arrive 400 ps after the edge and
+its outputs must leave 450 ps before the next one. With the next floorplan revision the
+fetch budgets rise to 424 ps in and 407 ps out, which the registers at the pins absorb
+(519 and 552 ps).

@@ -1,0 +1,28 @@
+# Lowland-BTB bank partition (btb_bank): limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 134000                      # twice the planned 67,000 cells of one partition
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.847                   # 1.18 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.025]     # hold, setup
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                    # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[limits]
+ir_drop_pct = 1.0                   # half of the 2% per rail; the top's drop adds to it
+
+[power]
+macro_mw.fakeram_256x128 = 3.5      # each SRAM at full read rate
