@@ -4,7 +4,7 @@
 // and the cycle after that compares the ways and merges both results. Maintenance operations
 // use the same request path.
 module btb_bank #(
-  parameter int L0_ENTRIES = 96
+  parameter int L0_ENTRIES = 112
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // are gathered separately for each position, so the first-hit priority only steers a 4:1
 // select at the end. Fills, update rewrites and the clear by slot are written here too.
 module btb_l0 #(
-  parameter int L0_ENTRIES = 96
+  parameter int L0_ENTRIES = 112
 ) (
   input  logic        clk,
   input  logic        reset,
