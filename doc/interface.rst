@@ -311,7 +311,9 @@ Offset  Name         Access  Fields
 0x004   CTRL         RW      bit 0 PRED_OFF; other bits read 0. Written only where
                              ``apb_pstrb[0]`` is 1
 0x008   STATUS       RO      bit 0 CLEAR_DONE (slot ``F0+256`` reached), bit 1 SWEEP_RUN, bits [11:8] resolutions
-                             waiting, bits [23:16] next scrub row
+                             waiting, bits [23:16] the row the running sweep scrubs
+                             next (a row counts as done once its write has issued;
+                             0 when no sweep runs)
 0x00C   LOOKUPS      RW0     lookups accepted
 0x010   FINAL_HITS   RW0     final predictions with ``hit`` 1
 0x014   UPDATES      RW0     updates issued (not dropped)

@@ -100,7 +100,8 @@ SWRITE     write at ``e+2``        write at ``e+1``           none
 Bank interface
 --------------
 
-The four banks share one request bus but for ``req_op``, which the top drives per bank. A
+The four banks share one request bus but for ``req_op`` and ``req_mask``, which the top drives
+per bank (bank ``q`` gets bits ``4q+3`` to ``4q`` of ``16'hffff << O``). A
 bank has no identity of its own.
 
 ====================  ====  =========================================================
