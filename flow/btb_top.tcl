@@ -1,0 +1,56 @@
+# btb_top settings
+
+# Floorplan
+set bank_master btb_bank
+set mirror_east_banks 1
+set sram_halo 2.0
+set sram_corridor 20.0
+set bank_halo 2.0
+set max_channel 12.0
+set min_aspect 6.0
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set clock_port clk
+set clock_side left
+set pin_rules {
+    top 0.42 0.58 {fetch_* pred_*}
+    bottom 0.0 0.333 {upd_* slot_*}
+    left 0.0 1.0 {apb_* scan_* rst_n apb_rst_n test_mode}
+}
+
+# Power grid
+# M7 straps cross the banks and feed their M6 pins; M8 and M9 spread the current from the
+# M9 pins. The cut pitches keep the vias above M6 at the spacing the rule deck wants.
+set pdn_pin_layer M9
+set pdn_rails {M1 M2}
+set pdn_straps {
+    M5 0.120 0.072 5.400 0.300
+    M6 0.288 0.096 5.400 0.513
+    M7 0.544 0.256 10.800 1.000
+    M8 1.600 1.000 21.600 2.000
+    M9 1.600 1.000 21.600 2.000
+}
+set pdn_connects {
+    M1 M2 {}
+    M2 M5 {}
+    M5 M6 {}
+    M6 M7 0.078
+    M7 M8 0.078
+    M8 M9 0.114
+}
+set pdn_macro_connects {
+    fakeram_256x128 {M4 M5 {}}
+    btb_bank {M6 M7 0.078}
+}
+# The platform gives M8 and M9 no resistance, so the drop estimate takes the extraction rules' values.
+set pdn_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Placement
+set place_density 0.60
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7

@@ -1,0 +1,159 @@
+# Floorplan: outline, rows, macros, taps and pins
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(VERILOG_FILES)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc instances_of {master_name} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend names [$inst getName] }
+    }
+    lsort -dictionary $names
+}
+
+# Macros by query
+set srams [instances_of $sram_master]
+set banks {}
+if {[info exists bank_master]} { set banks [instances_of $bank_master] }
+if {[llength $srams] % 2} { error "SRAMs come in facing pairs, found [llength $srams]" }
+
+set sram [$db findMaster $sram_master]
+set sram_width [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+set pair_width [expr {2 * $sram_width + 2 * $sram_halo + $sram_corridor}]
+set row_height [um [[$db findMaster $tap_master] getHeight]]
+
+proc pair_origins {die_width} {
+    global banks pair_width
+    if {[llength $banks]} { return {0.0} }
+    list 0.0 [expr {$die_width - $pair_width}]
+}
+
+proc keepout_area {die_width die_height} {
+    global sram_width sram_height sram_halo sram_corridor
+    set area 0.0
+    foreach x0 [pair_origins $die_width] {
+        foreach x [list $x0 [expr {$x0 + $sram_width + 2 * $sram_halo + $sram_corridor}]] {
+            set left [expr {max(0.0, $x - $sram_halo)}]
+            set right [expr {min($die_width, $x + $sram_width + $sram_halo)}]
+            set top [expr {min($die_height, $sram_height + $sram_halo)}]
+            set area [expr {$area + ($right - $left) * $top}]
+        }
+    }
+    return $area
+}
+
+# Outline
+if {[llength $banks]} {
+    set bank [[$block findInst [lindex $banks 0]] getMaster]
+    set bank_width [um [$bank getWidth]]
+    set bank_height [um [$bank getHeight]]
+    set west_region [snap $top_west_region $pin_grid]
+    set channel [snap $top_channel $pin_grid]
+    set die_width [expr {$west_region + [llength $banks] * $bank_width + ([llength $banks] - 1) * $channel}]
+    set die_height [snap [expr {$bank_height + $top_strip}] [expr {2 * $row_height}]]
+} else {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(.+)_ASAP7_75t_(.+)$} [$master getName] -> base flavor] && [dict exists $scan_twins $base]} {
+            set master [$db findMaster [dict get $scan_twins $base]_ASAP7_75t_$flavor]
+        }
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set row_area [expr {$cell_area * $placement_growth * 100.0 / $utilization}]
+    set keepout [keepout_area [expr {2 * $pair_width + 100.0}] [expr {$sram_height + 100.0}]]
+    set area [expr {$row_area + $keepout}]
+
+    # The height solves aspect * (H + strip) = west + channels + banks * area / H.
+    set banks_in_row 4
+    set fixed [expr {$top_west_region + ($banks_in_row - 1) * $top_channel}]
+    set b [expr {$top_aspect * $top_strip - $fixed}]
+    set height [expr {(-$b + sqrt($b * $b + 4.0 * $top_aspect * $banks_in_row * $area)) / (2.0 * $top_aspect)}]
+    set height [expr {max($height, $sram_height + $sram_halo + $min_rows_above_srams)}]
+    set die_height [snap $height [expr {2 * $row_height}]]
+    set die_width [expr {max($area / $die_height, 2 * $pair_width + 2 * $sram_halo)}]
+    set die_width [snap_up $die_width $pin_grid]
+    puts [format "Outline: cells %.1f um2 after scan swap, rows %.1f um2, keepout %.1f um2" $cell_area $row_area $keepout]
+    set top_width [expr {$fixed + $banks_in_row * $die_width}]
+    puts [format "Outline: top row %.1f x %.1f um, aspect %.2f" $top_width [expr {$die_height + $top_strip}] \
+        [expr {$top_width / ($die_height + $top_strip)}]]
+}
+puts [format "Outline: die %.3f x %.3f um" $die_width $die_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform/openRoad/make_tracks.tcl
+
+proc place_fixed {name x y orientation halo} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    set margin [expr {round($halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    odb::dbBox_create [[ord::get_db_block] findInst $name] $margin $margin $margin $margin
+}
+
+# SRAM pairs
+# Pins are on the left edge, so the west SRAM of a pair is mirrored and both face the corridor.
+set remaining $srams
+foreach x0 [pair_origins $die_width] {
+    if {[llength $remaining] < 2} break
+    set remaining [lassign $remaining west east]
+    place_fixed $west $x0 0 MY $sram_halo
+    place_fixed $east [expr {$x0 + $sram_width + 2 * $sram_halo + $sram_corridor}] 0 R0 $sram_halo
+}
+if {[llength $remaining]} { error "No room for SRAMs $remaining" }
+
+# Bank row
+set position 0
+foreach name $banks {
+    set x [expr {$west_region + $position * ($bank_width + $channel)}]
+    set orientation R0
+    if {$mirror_east_banks && $position >= [llength $banks] / 2} { set orientation MY }
+    place_fixed $name $x 0 $orientation $bank_halo
+    incr position
+}
+
+# Rows and taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+insert_tiecells TIELOx1_ASAP7_75t_L/L -prefix TIE_ZERO_
+insert_tiecells TIEHIx1_ASAP7_75t_L/H -prefix TIE_ONE_
+
+# Pins
+set placed {}
+foreach {side from to patterns} $pin_rules {
+    set length [expr {$side in {top bottom} ? $die_width : $die_height}]
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            set name [get_name $port]
+            if {$name ne $clock_port && $name ni $placed} { lappend names $name }
+        }
+    }
+    if {![llength $names]} { error "No ports match $patterns" }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
+    lappend placed {*}$names
+}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name ne $clock_port && $name ni $placed} { error "Port $name matches no pin rule" }
+}
+
+# The bank takes its clock in the middle of its pin edge, the top on the west edge at the strip.
+if {$clock_side in {top bottom}} {
+    set clock_layer [lindex $pin_ver_layers end]
+    set clock_location [list [expr {$die_width / 2}] [expr {$clock_side eq "top" ? $die_height : 0}]]
+} else {
+    set clock_layer [lindex $pin_hor_layers end]
+    set clock_location [list [expr {$clock_side eq "left" ? 0 : $die_width}] [expr {$die_height - $top_strip / 2}]]
+}
+place_pin -pin_name $clock_port -layer $clock_layer -location $clock_location -force_to_die_boundary
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+save_stage

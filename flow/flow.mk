@@ -1,0 +1,105 @@
+# Layout flow
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+NETLIST_btb_bank ?= $(BUILD)/btb_bank/synth/netlist.v
+NETLIST_btb_top ?= $(BUILD)/btb_top/synth/netlist.v
+SDC_btb_bank ?= constraints/btb_bank/flow.sdc
+SDC_btb_top ?= constraints/btb_top/flow.sdc
+# The flow SDC sources its neighbours, so all of them count as inputs.
+sdc_inputs = $(wildcard $(dir $(SDC_$(1)))*.sdc)
+
+# The top places the banks from the placed bank's abstract.
+ABSTRACT_DIR := $(BUILD)/btb_bank/abstract
+BLOCK_LEFS_btb_top := $(ABSTRACT_DIR)/btb_bank.lef
+BLOCK_LIBS_btb_top := $(ABSTRACT_DIR)/btb_bank_slow.lib
+BLOCK_REPORTS_btb_top := $(BUILD)/btb_bank/report/summary.txt
+
+# $(call pnr_run,LEVEL,SCRIPT,IN_DB,OUT_DB[,CORNER])
+define pnr_run
+@mkdir -p $(dir $(4)) $(BUILD)/$(1)/logs
+@echo "$(1): $(basename $(notdir $(2)))$(if $(5), $(5))"
+@start=$$(date +%s); \
+CORNER=$(or $(5),slow) DESIGN_NAME=$(1) VERILOG_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
+ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" ADDITIONAL_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_REPORTS="$(BLOCK_REPORTS_$(1))" REPORTS_DIR=$(dir $(4)) \
+$(PNR) -threads $(THREADS) -exit $(2) > $(BUILD)/$(1)/logs/$(basename $(notdir $(2)))$(if $(5),-$(5)).log 2>&1 \
+|| { tail -n 20 $(BUILD)/$(1)/logs/$(basename $(notdir $(2)))$(if $(5),-$(5)).log; rm -f $@ $(4) $(basename $(4)).def; exit 1; }; \
+echo "$(1): $(basename $(notdir $(2)))$(if $(5), $(5)) took $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call stage_rule,LEVEL,STAGE,PREVIOUS_STAGE,OTHER_INPUTS)
+# A stage reads the previous stage's database and writes its own, with a DEF beside it.
+define stage_rule
+$(call stamp_rule,$(BUILD)/$(1)/stamps/$(2),flow/common.tcl flow/$(1).tcl flow/$(2).tcl $(call sdc_inputs,$(1)) $(4) $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def))
+$(BUILD)/$(1)/stamps/$(2): $(SDC_$(1)) $(4) $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def)
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2)
+	$$(call pnr_run,$(1),flow/$(2).tcl,$(if $(3),$(BUILD)/$(1)/$(3)/$(1).odb),$$@)
+$(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb ;
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+# Stages
+# Clock tree and routing join this chain after placement.
+define level_rules
+$(call stage_rule,$(1),floorplan,,$(NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
+$(call stage_rule,$(1),scan,floorplan,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
+$(call stage_rule,$(1),pdn,scan,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
+$(call stage_rule,$(1),place,pdn,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
+
+# Timing report and picture of the placed level
+$(call stamp_rule,$(BUILD)/$(1)/stamps/report,flow/common.tcl flow/$(1).tcl flow/report.tcl $(call sdc_inputs,$(1)) $(BUILD)/$(1)/place/$(1).def $(BLOCK_REPORTS_$(1)))
+$(BUILD)/$(1)/stamps/report: $(BUILD)/$(1)/place/$(1).def $(BLOCK_REPORTS_$(1))
+$(BUILD)/$(1)/report/timing.rpt: $(BUILD)/$(1)/stamps/report
+	$$(call pnr_run,$(1),flow/report.tcl,$(BUILD)/$(1)/place/$(1).odb,$(BUILD)/$(1)/report/$(1).odb)
+
+$(call stamp_rule,$(BUILD)/$(1)/stamps/picture,flow/common.tcl flow/$(1).tcl flow/picture.tcl $(BUILD)/$(1)/place/$(1).def)
+$(BUILD)/$(1)/stamps/picture: $(BUILD)/$(1)/place/$(1).def
+$(BUILD)/$(1)/report/$(1).png: $(BUILD)/$(1)/stamps/picture
+	@mkdir -p $$(dir $$@)
+	@DESIGN_NAME=$(1) DEF_FILE=$(BUILD)/$(1)/place/$(1).def IMAGE_FILE=$$@ ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	> $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+
+.PHONY: report-$(1)
+report-$(1): $(BUILD)/$(1)/report/timing.rpt $(BUILD)/$(1)/report/$(1).png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Bank abstract for the top
+# Each corner's view is written in a session of its own, from an SDC without driving cells.
+$(eval $(call stamp_rule,$(BUILD)/btb_bank/stamps/abstract,flow/common.tcl flow/btb_bank.tcl flow/abstract.tcl $(call sdc_inputs,btb_bank) $(BUILD)/btb_bank/place/btb_bank.def))
+$(BUILD)/btb_bank/stamps/abstract: $(BUILD)/btb_bank/place/btb_bank.def
+$(BLOCK_LEFS_btb_top): $(BUILD)/btb_bank/stamps/abstract
+	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/place/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,slow)
+$(BLOCK_LIBS_btb_top): $(BLOCK_LEFS_btb_top) ;
+$(ABSTRACT_DIR)/btb_bank_fast.lib: $(BUILD)/btb_bank/stamps/abstract
+	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/place/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,fast)
+
+.PHONY: abstract-btb_bank place
+abstract-btb_bank: $(BLOCK_LEFS_btb_top) $(ABSTRACT_DIR)/btb_bank_fast.lib
+place: $(foreach level,$(LEVELS),report-$(level)) abstract-btb_bank
+
+# Floorplan check
+# $(call floorplan_check,LEVEL,DEF)
+floorplan_check = DESIGN_NAME=$(1) DEF_FILE=$(2) ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).def)
+	@$(foreach level,$(LEVELS),$(call floorplan_check,$(level),$(BUILD)/$(level)/place/$(level).def) &&) true
+
+# A bank floorplan with known faults must fail, each fault by name.
+FLOORPLAN_CASE := $(BUILD)/tests/floorplan
+check-floorplan-bad: $(BUILD)/btb_bank/place/btb_bank.def
+	@mkdir -p $(FLOORPLAN_CASE)
+	@DESIGN_NAME=btb_bank DEF_FILE=$< OUT_DEF=$(FLOORPLAN_CASE)/btb_bank_bad.def \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit tests/cases/floorplan/break_bank.tcl > $(FLOORPLAN_CASE)/break.log 2>&1 \
+	|| { tail -n 20 $(FLOORPLAN_CASE)/break.log; exit 1; }
+	@if $(call floorplan_check,btb_bank,$(FLOORPLAN_CASE)/btb_bank_bad.def) > $(FLOORPLAN_CASE)/check.log 2>&1; then \
+	echo "floorplan check passed a broken floorplan"; exit 1; fi
+	@cat $(FLOORPLAN_CASE)/check.log | grep FAIL
+	@for fault in $$(cat tests/cases/floorplan/expected_faults.txt); do \
+	grep -q "FAIL $$fault" $(FLOORPLAN_CASE)/check.log || { echo "fault $$fault not found"; exit 1; }; done
+	@echo "floorplan check failed the broken floorplan as expected"
