@@ -64,6 +64,15 @@ $(BUILD)/$(1)/report/$(1).png: $(BUILD)/$(1)/stamps/picture
 
 .PHONY: report-$(1)
 report-$(1): $(BUILD)/$(1)/report/timing.rpt $(BUILD)/$(1)/report/$(1).png
+
+# Netlist of the placed level
+$(call stamp_rule,$(BUILD)/$(1)/stamps/netlist,flow/common.tcl flow/netlist.tcl $(BUILD)/$(1)/place/$(1).def)
+$(BUILD)/$(1)/stamps/netlist: $(BUILD)/$(1)/place/$(1).def
+$(BUILD)/$(1)/netlist/$(1).v: $(BUILD)/$(1)/stamps/netlist
+	$$(call pnr_run,$(1),flow/netlist.tcl,$(BUILD)/$(1)/place/$(1).odb,$(BUILD)/$(1)/netlist/$(1).odb)
+
+.PHONY: netlist-$(1)
+netlist-$(1): $(BUILD)/$(1)/netlist/$(1).v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -103,3 +112,13 @@ check-floorplan-bad: $(BUILD)/btb_bank/place/btb_bank.def
 	@for fault in $$(cat tests/cases/floorplan/expected_faults.txt); do \
 	grep -q "FAIL $$fault" $(FLOORPLAN_CASE)/check.log || { echo "fault $$fault not found"; exit 1; }; done
 	@echo "floorplan check failed the broken floorplan as expected"
+
+# Slack of the last stage against the open items
+.PHONY: check-slack
+check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/report)
+	@$(TCLSH) scripts/check_slack.tcl signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/report/summary.txt)
+
+.PHONY: check-slack-bad
+check-slack-bad:
+	@if $(TCLSH) scripts/check_slack.tcl tests/cases/slack/pending tests/cases/slack/summary.txt; then \
+		echo "check-slack passed a bad case"; exit 1; else echo "check-slack fails the bad case, as it should"; fi
