@@ -122,3 +122,6 @@ check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/report)
 check-slack-bad:
 	@if $(TCLSH) scripts/check_slack.tcl tests/cases/slack/pending tests/cases/slack/summary.txt; then \
 		echo "check-slack passed a bad case"; exit 1; else echo "check-slack fails the bad case, as it should"; fi
+
+include flow/scan.mk
+include flow/route.mk

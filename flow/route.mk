@@ -1,0 +1,1 @@
+# Clock tree, routing, GDS and views

@@ -1,0 +1,1 @@
+# Scan chains: stitching checks and the shift simulation
