@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 25 ps setup uncertainty, by the flow's own estimate of the stage named;
+figures that rest on the typical-only SRAM view are estimates. Area is standard-cell area
+(taps included, SRAMs and banks left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001-trial-synthesis`
+     - b1291b1
+     - btb_bank
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 7,125
+   * - :doc:`001-trial-synthesis`
+     - c3cf0a8
+     - btb_top
+     - synthesis
+     - 4 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 4,259
+   * - :doc:`002-first-placement`
+     - b8233b9
+     - btb_bank
+     - placement
+     - -232.1
+     - -129,305
+     - -2.4
+     - -
+     - -
+     - 8,653
+   * - :doc:`002-first-placement`
+     - b8233b9
+     - btb_top
+     - placement
+     - -318.1
+     - -19,004
+     - 6.0
+     - -
+     - -
+     - 2,324
+   * - :doc:`003-placement-repair`
+     - f14d798
+     - btb_bank
+     - placement
+     - 66.0
+     - 0
+     - -1.0
+     - -
+     - -
+     - 8,830
+   * - :doc:`003-placement-repair`
+     - f14d798
+     - btb_top
+     - placement
+     - 66.8
+     - 0
+     - 4.3
+     - -
+     - -
+     - 2,304
+
+.. toctree::
+   :hidden:
+
+   001-trial-synthesis
+   002-first-placement
+   003-placement-repair
