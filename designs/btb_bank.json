@@ -47,6 +47,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=2",
+      "+test=random_busy +seed=3",
       "+test=reset +seed=3",
       "+test=epoch +seed=4",
       "+test=queue +seed=5",

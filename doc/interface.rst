@@ -282,8 +282,8 @@ Reset
 
 Both resets are asynchronous at the pins and synchronized inside.
 
-Core reset (``rst_n`` low). All lookups in flight are lost, the update queue is emptied, and
-generations, counts and counters return to 0. ``fetch_ready``, ``upd_ready``, ``slot_ack``,
+Core reset (``rst_n`` low). All lookups in flight are lost, the update queue is emptied, every L0
+entry becomes invalid, and generations, counts, replacement pointers and counters return to 0. ``fetch_ready``, ``upd_ready``, ``slot_ack``,
 ``pred_early_valid`` and ``pred_final_valid`` are 0 from edge ``j+2``, where ``j`` is the first
 edge that samples ``rst_n`` low, until release. If ``k`` is the first edge that samples ``rst_n`` high, ``fetch_ready`` and
 ``upd_ready`` rise at edge ``k+4``, so ``F0 = k+5`` and the first lookup or resolution can be
