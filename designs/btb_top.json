@@ -71,7 +71,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/btb_ref_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "btb_bank"
   ],
   "platform": "asap7",
   "flow": {

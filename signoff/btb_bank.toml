@@ -3,7 +3,7 @@ design = "designs/btb_bank.json"
 
 [files]
 synth = "build/btb_bank/synth/netlist.v"
-def = "build/btb_bank/place/placed.def"
+def = "build/btb_bank/place/btb_bank.def"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,7 @@ design = "designs/btb_top.json"
 
 [files]
 synth = "build/btb_top/synth/netlist.v"
-def = "build/btb_top/place/placed.def"
+def = "build/btb_top/place/btb_top.def"
 
 [[mode]]
 name = "func"
@@ -33,3 +33,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout after the first global placement"
+
+[[macro]]
+name = "btb_bank"
+lef = "build/btb_bank/abstract/btb_bank.lef"
+lib = { slow = "build/btb_bank/abstract/btb_bank_slow.lib", fast = "build/btb_bank/abstract/btb_bank_fast.lib" }
