@@ -61,30 +61,30 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # Equivalence of a netlist with the RTL
 # The scan outputs come off both sides and scan_en is held at 0, so a stitched netlist is
 # compared in functional mode. eqcheck refuses paths through links, hence the real folder.
-EQCHECK_NETLIST_btb_bank ?= $(BUILD)/btb_bank/synth/netlist.v
-EQCHECK_NETLIST_btb_top ?= $(BUILD)/btb_top/synth/netlist.v
+EQUIV_NETLIST_btb_bank ?= $(BUILD)/btb_bank/synth/netlist.v
+EQUIV_NETLIST_btb_top ?= $(BUILD)/btb_top/synth/netlist.v
 EQCHECK_CLOCKS_btb_bank := clk
 EQCHECK_CLOCKS_btb_top := clk apb_clk
 EQCHECK_BUDGET_S ?= 3600
 
 # $(call eqcheck_level,LEVEL)
 define eqcheck_level
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $(EQCHECK_NETLIST_$(1)) $(BUILD)/$(1)/synth/netlist.v
+.PHONY: equiv-$(1)
+equiv-$(1): $(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/synth/netlist.v
 	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
-	@echo "$(1): equivalence of $(EQCHECK_NETLIST_$(1)) with the RTL"
+	@echo "$(1): equivalence of $(EQUIV_NETLIST_$(1)) with the RTL"
 	@$(SYNTH) ref --top $(1) --threads $(THREADS) --lib "$(LIBERTY_SLOW)" $(addprefix --blackbox ,$(SYNTH_BLACKBOX_$(1))) \
 		--remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/reference.v \
 		--findings $(BUILD)/$(1)/eqcheck/findings.txt $(SYNTH_RTL_$(1)) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/eqcheck/reference.log; exit 1; }
-	@$(TCLSH) tools/remove_ports.tcl $(EQCHECK_NETLIST_$(1)) $(BUILD)/$(1)/eqcheck/in/netlist.v $(1) scan_out
+	@$(TCLSH) tools/remove_ports.tcl $(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/eqcheck/in/netlist.v $(1) scan_out
 	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
 	@$(TCLSH) tools/eqcheck_job.tcl -top $(1) -clocks "$(EQCHECK_CLOCKS_$(1))" -lib "$(LIBERTY_SLOW)" \
 		-findings $(BUILD)/$(1)/eqcheck/findings.txt -budget $(EQCHECK_BUDGET_S) -threads $(THREADS) \
 		> $(BUILD)/$(1)/eqcheck/job.yaml
 	@cd "$$$$(realpath $(BUILD)/$(1)/eqcheck)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$$$?; tail -n 3 eqcheck.log; \
-		if [ $$$$status -ne 0 ]; then echo "eqcheck-$(1): no proof (exit $$$$status)"; exit 1; fi
+		if [ $$$$status -ne 0 ]; then echo "equiv-$(1): no proof (exit $$$$status)"; exit 1; fi
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_level,$(level))))
