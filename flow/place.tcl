@@ -12,6 +12,7 @@ unset_dont_use [lmap twin [dict values $scan_twins] { string cat $twin _ASAP7_75
 
 # Global placement and buffer trees
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] stitch.tcl]
 estimate_parasitics -placement
 repair_design
 
