@@ -1,12 +1,13 @@
 # btb_bank settings
 
 # Floorplan
-# Utilization is standard-cell area (taps and repair buffers included) over the core less the
-# SRAMs and their halos. The floorplan sizes the rows for it from the scan netlist's area
-# times the growth that placement adds.
+# Utilization is standard-cell area (taps, clock tree and repair buffers included) over the core
+# less the SRAMs and their halos, and it is judged on the routed layout. The floorplan sizes the
+# rows for it from the scan netlist's area times the growth up to routing, which the clock tree
+# and the hold buffers (SRAM inputs, scan paths, bank inputs) make large.
 set utilization 58.0
 set utilization_tolerance 1.5
-set placement_growth 1.062
+set placement_growth 1.159
 set sram_halo 2.0
 set sram_corridor 20.0
 set min_rows_above_srams 16.0
@@ -15,6 +16,7 @@ set min_rows_above_srams 16.0
 set pin_hor_layers M4
 set pin_ver_layers M5
 set clock_port clk
+set port_buffer BUFx4_ASAP7_75t_R
 set clock_side top
 set pin_rules {
     top 0.30 0.49 {req_* epoch_* rst_n scan_en test_mode scan_in*}
@@ -38,10 +40,28 @@ set pdn_macro_connects {
 }
 set pdn_layer_resistance {}
 
+# Scan chains
+# Chains are numbered in this order, chain n from scan_in[n] to scan_out[n].
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk 8}
+
 # Placement
 set place_density 0.62
+
+# Clock tree
+# The estimate of the tree's wires takes M5's resistance, a third of the platform's clock figure.
+# SLVT buffers keep the insertion delay, and with it the derated skew, low.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 20
+set hold_margin 5
+set setup_margin 0
 
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
+set routing_adjustments {}
+# Fill comes in each threshold voltage, since a gap takes the implant of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -13,6 +13,7 @@ set min_aspect 6.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set clock_port clk
+set port_buffer BUFx4_ASAP7_75t_R
 set clock_side left
 set pin_rules {
     top 0.42 0.58 {fetch_* pred_*}
@@ -47,10 +48,29 @@ set pdn_macro_connects {
 # The platform gives M8 and M9 no resistance, so the drop estimate takes the extraction rules' values.
 set pdn_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# Scan chains
+# The top's own chains take scan_in[3:0] and scan_out[3:0]. The ports above stay wired to the
+# banks' chains as in the RTL.
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk 3 apb_clk 1}
+
 # Placement
 set place_density 0.60
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 20
+set hold_margin 5
+# Sign-off's extraction reads the long strip wires about 15 ps slower than the flow's, so the
+# repair on routed wires aims that far past zero.
+set setup_margin 20
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+set routing_adjustments {}
+# Fill comes in each threshold voltage, since a gap takes the implant of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

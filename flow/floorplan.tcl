@@ -114,7 +114,12 @@ set position 0
 foreach name $banks {
     set x [expr {$west_region + $position * ($bank_width + $channel)}]
     set orientation R0
-    if {$mirror_east_banks && $position >= [llength $banks] / 2} { set orientation MY }
+    if {$mirror_east_banks && $position >= [llength $banks] / 2} {
+        # A mirrored bank's pins land half a track off ours unless it moves west by half a pitch.
+        set orientation MY
+        set pitch [um [[[$db getTech] findLayer [lindex $pin_ver_layers 0]] getPitch]]
+        set x [expr {$x - $pitch / 2}]
+    }
     place_fixed $name $x 0 $orientation $bank_halo
     incr position
 }

@@ -8,9 +8,10 @@ NETLIST_btb_top ?= $(BUILD)/btb_top/synth/netlist.v
 SDC_btb_bank ?= constraints/btb_bank/flow.sdc
 SDC_btb_top ?= constraints/btb_top/flow.sdc
 # The flow SDC sources its neighbours, so all of them count as inputs.
+NETLIST_STAGE ?= route
 sdc_inputs = $(wildcard $(dir $(SDC_$(1)))*.sdc)
 
-# The top places the banks from the placed bank's abstract.
+# The top places the banks from the routed bank's abstract.
 ABSTRACT_DIR := $(BUILD)/btb_bank/abstract
 BLOCK_LEFS_btb_top := $(ABSTRACT_DIR)/btb_bank.lef
 BLOCK_LIBS_btb_top := $(ABSTRACT_DIR)/btb_bank_slow.lib
@@ -65,11 +66,11 @@ $(BUILD)/$(1)/report/$(1).png: $(BUILD)/$(1)/stamps/picture
 .PHONY: report-$(1)
 report-$(1): $(BUILD)/$(1)/report/timing.rpt $(BUILD)/$(1)/report/$(1).png
 
-# Netlist of the placed level
-$(call stamp_rule,$(BUILD)/$(1)/stamps/netlist,flow/common.tcl flow/netlist.tcl $(BUILD)/$(1)/place/$(1).def)
-$(BUILD)/$(1)/stamps/netlist: $(BUILD)/$(1)/place/$(1).def
+# Netlist of the last stage, for the equivalence check
+$(call stamp_rule,$(BUILD)/$(1)/stamps/netlist,flow/common.tcl flow/netlist.tcl $(BUILD)/$(1)/$(NETLIST_STAGE)/$(1).def)
+$(BUILD)/$(1)/stamps/netlist: $(BUILD)/$(1)/$(NETLIST_STAGE)/$(1).def
 $(BUILD)/$(1)/netlist/$(1).v: $(BUILD)/$(1)/stamps/netlist
-	$$(call pnr_run,$(1),flow/netlist.tcl,$(BUILD)/$(1)/place/$(1).odb,$(BUILD)/$(1)/netlist/$(1).odb)
+	$$(call pnr_run,$(1),flow/netlist.tcl,$(BUILD)/$(1)/$(NETLIST_STAGE)/$(1).odb,$(BUILD)/$(1)/netlist/$(1).odb)
 
 .PHONY: netlist-$(1)
 netlist-$(1): $(BUILD)/$(1)/netlist/$(1).v
@@ -78,17 +79,20 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Bank abstract for the top
-# Each corner's view is written in a session of its own, from an SDC without driving cells.
-$(eval $(call stamp_rule,$(BUILD)/btb_bank/stamps/abstract,flow/common.tcl flow/btb_bank.tcl flow/abstract.tcl $(call sdc_inputs,btb_bank) $(BUILD)/btb_bank/place/btb_bank.def))
-$(BUILD)/btb_bank/stamps/abstract: $(BUILD)/btb_bank/place/btb_bank.def
+# The top reads the routed bank's views. Each corner's view is written in a session of its own,
+# from an SDC without driving cells.
+$(eval $(call stamp_rule,$(BUILD)/btb_bank/stamps/abstract,flow/common.tcl flow/btb_bank.tcl flow/abstract.tcl $(call sdc_inputs,btb_bank) $(BUILD)/btb_bank/route/btb_bank.def))
+$(BUILD)/btb_bank/stamps/abstract: $(BUILD)/btb_bank/route/btb_bank.def
 $(BLOCK_LEFS_btb_top): $(BUILD)/btb_bank/stamps/abstract
-	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/place/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,slow)
+	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/route/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,slow)
 $(BLOCK_LIBS_btb_top): $(BLOCK_LEFS_btb_top) ;
+$(ABSTRACT_DIR)/btb_bank_typical.lib: $(BUILD)/btb_bank/stamps/abstract
+	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/route/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,typical)
 $(ABSTRACT_DIR)/btb_bank_fast.lib: $(BUILD)/btb_bank/stamps/abstract
-	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/place/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,fast)
+	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/route/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,fast)
 
 .PHONY: abstract-btb_bank place
-abstract-btb_bank: $(BLOCK_LEFS_btb_top) $(ABSTRACT_DIR)/btb_bank_fast.lib
+abstract-btb_bank: $(BLOCK_LEFS_btb_top) $(ABSTRACT_DIR)/btb_bank_typical.lib $(ABSTRACT_DIR)/btb_bank_fast.lib
 place: $(foreach level,$(LEVELS),report-$(level)) abstract-btb_bank
 
 # Floorplan check
@@ -114,9 +118,10 @@ check-floorplan-bad: $(BUILD)/btb_bank/place/btb_bank.def
 	@echo "floorplan check failed the broken floorplan as expected"
 
 # Slack of the last stage against the open items
+SLACK_STAGE ?= route
 .PHONY: check-slack
-check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/report)
-	@$(TCLSH) scripts/check_slack.tcl signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/report/summary.txt)
+check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SLACK_STAGE)/$(level).odb)
+	@$(TCLSH) scripts/check_slack.tcl signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SLACK_STAGE)/summary.txt)
 
 .PHONY: check-slack-bad
 check-slack-bad:

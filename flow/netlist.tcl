@@ -1,4 +1,4 @@
-# Netlist of the placed level, for the equivalence check
+# Netlist of a placed or routed level, for the equivalence check
 source [file join [file dirname [info script]] common.tcl]
 
 read_lefs

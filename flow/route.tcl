@@ -1,0 +1,43 @@
+# Detailed route and fill
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+load_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_built_constraints {estimate_parasitics -global_routing}
+
+# Route
+set reports $::env(REPORTS_DIR)
+set route_args [list -output_drc $reports/drc.rpt -top_routing_layer $top_routing_layer -verbose 1]
+detailed_route {*}$route_args
+
+# Repair on extracted wires
+# Hold at FF and the long wires of the top move by several ps from the global route's estimate.
+# One round of repair on the extracted wires, placed and routed again where it changed cells.
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $reports/$::env(DESIGN_NAME).spef
+read_spef $reports/$::env(DESIGN_NAME).spef
+set before [list wns_before_repair_ps [format %.1f [worst_slack -max -scene slow]] \
+    hold_wns_before_repair_ps [format %.1f [worst_slack -min]]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args
+set violations [detailed_route_num_drvs]
+puts "Router violations: $violations"
+
+# Fill
+# Fill cells alone go in behind the router, since decap cells can break spacing to the wires.
+filler_placement $fill_cells
+check_placement
+save_stage
+
+# Timing on extracted wires
+# The database is written first, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $rules
+write_spef $reports/$::env(DESIGN_NAME).spef
+read_spef $reports/$::env(DESIGN_NAME).spef
+write_stage_summary route [list router_violations $violations {*}$before]

@@ -1,0 +1,133 @@
+# Two-corner sessions and stage summaries for the stages behind placement
+
+# Setup is repaired at SS, hold at SS and FF, so these stages time both corners in one session.
+# The SRAM has a typical view only, and the bank's views come in one file per corner.
+set scenes {slow SS fast FF}
+
+proc load_corners {} {
+    global scenes cell_libs sram_lib platform dont_use_cells scan_twins
+    define_corners {*}[dict keys $scenes]
+    read_lefs
+    dict for {scene process} $scenes {
+        foreach lib $cell_libs { read_liberty -corner $scene [string map [list _SS_ _${process}_] $lib] }
+        read_liberty -corner $scene $sram_lib
+        foreach lib [env_list ADDITIONAL_LIBS] { read_liberty -corner $scene [string map [list _slow.lib _$scene.lib] $lib] }
+    }
+    read_db $::env(IN_DB)
+    source $platform/setRC.tcl
+
+    # Cells as placement chose them
+    set_dont_use $dont_use_cells
+    set_dont_use {DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+    unset_dont_use [lmap twin [dict values $scan_twins] { string cat $twin _ASAP7_75t_* }]
+}
+
+# The port budgets count from the mean clock arrival once the tree stands, so the SDC is read
+# with parasitics in place, and the estimate is made again for the loads that it sets.
+proc read_built_constraints {parasitics} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+}
+
+# Insertion delay of a clock at its registers (early, late and their mean midpoint), the skew
+# between the earliest and the latest, derates included, and the midpoint at each macro's pin.
+# Clock gates are left out, as the port budgets leave them out.
+proc clock_figures {scene clock} {
+    set block [ord::get_db_block]
+    set early {}
+    set late {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        lassign [rise_arrival $scene $clock $pin] first last
+        if {$first eq ""} continue
+        lappend early $first
+        lappend late $last
+    }
+    if {![llength $early]} { error "No register of $clock at $scene" }
+    set low [tcl::mathfunc::min {*}$early]
+    set high [tcl::mathfunc::max {*}$late]
+    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
+    set figures [list ${clock}_insertion_early_ps_$scene [format %.1f $low] ${clock}_insertion_late_ps_$scene [format %.1f $high] \
+        ${clock}_insertion_mean_ps_$scene [format %.1f $mean] ${clock}_skew_ps_$scene [format %.1f [expr {$high - $low}]]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {![get_property $pin is_clock]} continue
+            lassign [rise_arrival $scene $clock $pin] first last
+            if {$first ne ""} { lappend figures ${clock}_at_[string map {\\ {}} [$inst getName]]_ps_$scene [format %.1f [expr {($first + $last) / 2}]] }
+        }
+    }
+    return $figures
+}
+
+# Early and late arrival of the clock's rising edge at a pin, or nothing
+proc rise_arrival {scene clock pin} {
+    set head "($clock ^) r "
+    with_output_to_variable text { report_arrival -scene $scene -digits 1 $pin }
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f first last] != 2} { return {} }
+    list $first $last
+}
+
+# Utilization as the floorplan check counts it: cells but macros, fill and decap over the core
+# less the macros and their halos.
+proc utilization_figures {} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    set macro_area 0.0
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set halo [$inst getHalo]
+            set box [$inst getBBox]
+            set x1 [expr {max([$core xMin], [$box xMin] - [$halo xMin])}]
+            set y1 [expr {max([$core yMin], [$box yMin] - [$halo yMin])}]
+            set x2 [expr {min([$core xMax], [$box xMax] + [$halo xMax])}]
+            set y2 [expr {min([$core yMax], [$box yMax] + [$halo yMax])}]
+            set macro_area [expr {$macro_area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+        } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+            set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+    list cell_area_um2 [format %.1f $cell_area] utilization_pct [format %.2f [expr {100.0 * $cell_area / $free}]]
+}
+
+# One line a figure, the stage's own figures first.
+proc write_stage_summary {stage figures} {
+    global scenes
+    set summary [open $::env(REPORTS_DIR)/summary.txt w]
+    puts $summary "design $::env(DESIGN_NAME)"
+    puts $summary "stage $stage"
+    foreach {name value} $figures { puts $summary "$name $value" }
+    foreach scene [dict keys $scenes] {
+        puts $summary "wns_${scene}_ps [format %.1f [worst_slack -max -scene $scene]]"
+        puts $summary "tns_${scene}_ps [format %.1f [total_negative_slack -max -scene $scene]]"
+        puts $summary "hold_wns_${scene}_ps [format %.1f [worst_slack -min -scene $scene]]"
+        puts $summary "hold_tns_${scene}_ps [format %.1f [total_negative_slack -min -scene $scene]]"
+        foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+            foreach {name value} [clock_figures $scene $clock] { puts $summary "$name $value" }
+        }
+    }
+    puts $summary "slew_violations [sta::max_slew_violation_count]"
+    puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
+    puts $summary "fanout_violations [sta::max_fanout_violation_count]"
+    foreach {name value} [utilization_figures] { puts $summary "$name $value" }
+    close $summary
+
+    set reports $::env(REPORTS_DIR)
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1 > $reports/setup.rpt
+    report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $reports/setup.rpt
+    close [open $reports/hold.rpt w]
+    foreach scene [dict keys $scenes] {
+        report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack -format end -digits 1 >> $reports/hold.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 2 -sort_by_slack -format full_clock_expanded -digits 1 >> $reports/hold.rpt
+    }
+    report_clock_skew -digits 1 > $reports/clock.rpt
+    report_clock_latency -digits 1 >> $reports/clock.rpt
+}
