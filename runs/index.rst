@@ -80,9 +80,42 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - -
      - 2,304
 
+   * - :doc:`004-scan-stitching`
+     - 4892291
+     - btb_bank
+     - placement
+     - 60.5
+     - 0
+     - -0.9
+     - -
+     - -
+     - -
+   * - :doc:`005-clock-tree-and-routing`
+     - 8ad97f6
+     - btb_bank
+     - detailed route
+     - 32.5
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 9,430
+   * - :doc:`005-clock-tree-and-routing`
+     - 8ad97f6
+     - btb_top
+     - detailed route
+     - -42.9
+     - -389
+     - 9.3
+     - 0
+     - 0
+     - 3,239
+
 .. toctree::
    :hidden:
 
    001-trial-synthesis
    002-first-placement
    003-placement-repair
+   004-scan-stitching
+   005-clock-tree-and-routing

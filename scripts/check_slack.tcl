@@ -28,16 +28,29 @@ foreach summary $summaries {
         if {[llength $line] == 2} { dict set figures {*}$line }
     }
     close $handle
-    foreach key {design wns_ps hold_wns_ps} {
-        if {![dict exists $figures $key] || ([string match *_ps $key] && ![string is double -strict [dict get $figures $key]])} {
-            puts "FAIL $summary: no figure $key"
+    # setup and hold: the worst of the corners the stage reports
+    set worst [dict create]
+    dict for {key value} $figures {
+        foreach {kind pattern} {setup {^wns(_slow|_fast)?_ps$} hold {^hold_wns(_slow|_fast)?_ps$}} {
+            if {![regexp $pattern $key]} continue
+            if {![string is double -strict $value]} {
+                puts "FAIL $summary: $key is not a number"
+                incr failures
+                continue
+            }
+            if {![dict exists $worst $kind] || $value < [dict get $worst $kind]} { dict set worst $kind $value }
+        }
+    }
+    foreach key {design setup hold} {
+        if {$key eq "design" ? ![dict exists $figures design] : ![dict exists $worst $key]} {
+            puts "FAIL $summary: no figure for $key"
             incr failures
         }
     }
     if {$failures} continue
     set level [dict get $figures design]
-    foreach {kind key} {setup wns_ps hold hold_wns_ps} {
-        set slack [dict get $figures $key]
+    foreach kind {setup hold} {
+        set slack [dict get $worst $kind]
         set row $level-$kind
         set open [expr {$slack < 0}]
         set named [expr {$row in $listed}]

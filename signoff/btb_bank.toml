@@ -3,7 +3,8 @@ design = "designs/btb_bank.json"
 
 [files]
 synth = "build/btb_bank/synth/netlist.v"
-def = "build/btb_bank/place/btb_bank.def"
+def = "build/btb_bank/route/btb_bank.def"
+gds = "build/btb_bank/gds/btb_bank.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "designs/btb_top.json"
 
 [files]
 synth = "build/btb_top/synth/netlist.v"
-def = "build/btb_top/place/btb_top.def"
+def = "build/btb_top/route/btb_top.def"
+gds = "build/btb_top/gds/btb_top.gds"
 
 [[mode]]
 name = "func"
@@ -37,4 +38,5 @@ reason = "scan chains are stitched in the layout after the first global placemen
 [[macro]]
 name = "btb_bank"
 lef = "build/btb_bank/abstract/btb_bank.lef"
-lib = { slow = "build/btb_bank/abstract/btb_bank_slow.lib", fast = "build/btb_bank/abstract/btb_bank_fast.lib" }
+gds = "build/btb_bank/gds/btb_bank.gds"
+lib = { slow = "build/btb_bank/abstract/btb_bank_slow.lib", typical = "build/btb_bank/abstract/btb_bank_typical.lib", fast = "build/btb_bank/abstract/btb_bank_fast.lib" }
