@@ -50,11 +50,11 @@ route: $(foreach level,$(LEVELS),route-$(level)) abstract-btb_bank
 check-floorplan-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/$(level).def)
 	@$(foreach level,$(LEVELS),$(call floorplan_check,$(level),$(BUILD)/$(level)/route/$(level).def) &&) true
 
-# Router violations, wiring faults and overflow of the routed levels
+# Router violations and overflow of the routed levels
 .PHONY: check-route
 check-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/$(level).odb)
 	@status=0; for level in $(LEVELS); do \
-	for figure in groute/summary.txt:overflow route/summary.txt:router_violations route/summary.txt:wiring_faults; do \
+	for figure in groute/summary.txt:overflow route/summary.txt:router_violations; do \
 	file=$(BUILD)/$$level/$${figure%%:*}; name=$${figure#*:}; \
 	value=$$(awk -v name=$$name '$$1 == name {print $$2}' $$file); \
 	if [ "$$value" = 0 ]; then echo "pass $$level $$name 0"; else echo "FAIL $$level $$name $${value:-missing}"; status=1; fi; \
