@@ -51,11 +51,10 @@ check-floorplan-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/$(level
 	@$(foreach level,$(LEVELS),$(call floorplan_check,$(level),$(BUILD)/$(level)/route/$(level).def) &&) true
 
 # Router violations and overflow of the routed levels
-.PHONY: check-route
+.PHONY: check-route check-route-bad
 check-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/$(level).odb)
-	@status=0; for level in $(LEVELS); do \
-	for figure in groute/summary.txt:overflow route/summary.txt:router_violations; do \
-	file=$(BUILD)/$$level/$${figure%%:*}; name=$${figure#*:}; \
-	value=$$(awk -v name=$$name '$$1 == name {print $$2}' $$file); \
-	if [ "$$value" = 0 ]; then echo "pass $$level $$name 0"; else echo "FAIL $$level $$name $${value:-missing}"; status=1; fi; \
-	done; done; exit $$status
+	@$(TCLSH) scripts/check_route.tcl $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+check-route-bad:
+	@if $(TCLSH) scripts/check_route.tcl tests/cases/route/btb_bank; then \
+		echo "check-route passed a bad case"; exit 1; else echo "check-route fails the bad case, as it should"; fi
