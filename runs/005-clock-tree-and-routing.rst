@@ -36,9 +36,14 @@ The top misses by 42.9 ps on two groups of paths:
   repeated wire behind the generation and op muxes (-36.7 ps worst), and the scheduler's
   staleness flag (-31.2 ps).
 
-Setup before the repair on routed wires was -89.3 ps. The fixes we see are to register each
-counter's event before its increment, and to drive each bank's request from registers of its
-own near the hub's east and west ends; both change the RTL and are left to the next pass. The
+Setup before the repair on routed wires was -89.3 ps. The picture of the routed top
+(doc/pictures/btb_top_route.png) shows the cause: the placer drew most of the top's logic to
+the west end, beside the indirect SRAMs, the APB block and the west-edge pins, so the hub is
+not at the die's centre line as the floorplan intends, and the request bus crosses nearly the
+whole strip to ``u_bank3``. The fixes we see are a placement region that holds the hub at the
+centre of the strip, registering each counter's event before its increment, and driving each
+bank's request from registers of its own; the last two change the RTL. All are left to the
+next pass. The
 item stands in signoff/pending (``btb_top-setup``).
 
 Not run yet: the full sign-off at either level, flat timing across the hierarchy, and the
