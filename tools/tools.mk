@@ -88,3 +88,6 @@ equiv-$(1): $(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/synth/netlist.v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+# Tool options that the layout's own stage scripts read through a hook
+export CTS_OPTIONS_HOOK := $(CURDIR)/tools/cts_options.tcl
