@@ -92,7 +92,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Tree
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+set clock_tree_options {}
+if {[info exists ::env(CTS_OPTIONS_HOOK)]} { source $::env(CTS_OPTIONS_HOOK) }
+clock_tree_synthesis -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file $::env(REPORTS_DIR)/tree.rpt
 
 # Port budgets

@@ -1,6 +1,6 @@
 # Clock tree, routing, GDS and views
 
-TIMING_SCRIPTS := flow/timing.tcl
+TIMING_SCRIPTS := flow/timing.tcl $(CTS_OPTIONS_HOOK)
 # These stages time SS and FF together, so the top also reads the bank's fast view.
 BLOCK_FAST_LIBS_btb_top := $(ABSTRACT_DIR)/btb_bank_fast.lib
 
