@@ -111,6 +111,27 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 3,239
 
+   * - :doc:`006-partial-signoff`
+     - 8ad97f6
+     - btb_bank
+     - sign-off, layout and timing
+     - 33.5
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 9,430
+   * - :doc:`006-partial-signoff`
+     - 8ad97f6
+     - btb_top
+     - sign-off, layout and timing
+     - -63.7
+     - -882
+     - 9.2
+     - 0
+     - 0
+     - 3,239
+
 .. toctree::
    :hidden:
 
@@ -119,3 +140,4 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    003-placement-repair
    004-scan-stitching
    005-clock-tree-and-routing
+   006-partial-signoff
