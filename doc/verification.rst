@@ -190,3 +190,26 @@ The testbench takes these readings, each from the intent of the interface descri
 * ``L0_ENTRIES`` is a localparam of the testbench, since the testbench cannot read the RTL's
   parameter. It must match the bank's value, now 112 as chosen in the run record Trial
   synthesis and the L0 size.
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutant draws were caught at 28 of 30 (bank, where it stands in the
+top) and 29 of 30 (top), with the control draws passing at both levels. The survivors, each
+left in the design and not removed:
+
+* Bank: the clock of one L0 entry's clock gate inverted (entry 15's data gate). In a
+  zero-delay simulation a flop clocked on the falling edge takes the same data half a cycle
+  later, so no port shows it.
+* Bank: ``first[0]`` stuck at 1 in the L0's target select for position 0. Position 0's data is
+  already masked by the offset, and a hit at position 0 always comes first, so the select is
+  the same.
+* Top: the sweep start condition of ``old_count`` in the epoch unit stuck at 0. ``old`` is 0 at
+  every start, because a completion clears it and no sweep starts while one runs, so the
+  statement's effect cannot be seen.
+* Top: ``~update_remove`` stuck at 1 for one way of bank 2's merge. A removal in a full set at
+  every position of the replacement pointer showed no change.
+
+The last two point at logic that no sequence of port inputs can tell apart from the mutant,
+as far as the runs reach; the third is an observation about the epoch unit's state, not a
+proof.
