@@ -204,12 +204,11 @@ left in the design and not removed:
 * Bank: ``first[0]`` stuck at 1 in the L0's target select for position 0. Position 0's data is
   already masked by the offset, and a hit at position 0 always comes first, so the select is
   the same.
-* Top: the sweep start condition of ``old_count`` in the epoch unit stuck at 0. ``old`` is 0 at
-  every start, because a completion clears it and no sweep starts while one runs, so the
-  statement's effect cannot be seen.
+* Top: the sweep start condition of ``old_count`` in the epoch unit stuck at 0. The epoch run
+  reads ``SLOT_INFO`` across sweep starts and sees the right counts with this mutant; why the
+  statement makes no visible difference has not been worked out, so it is listed as a
+  weakness of the runs.
 * Top: ``~update_remove`` stuck at 1 for one way of bank 2's merge. A removal in a full set at
-  every position of the replacement pointer showed no change.
+  every position of the replacement pointer showed no change in the runs.
 
-The last two point at logic that no sequence of port inputs can tell apart from the mutant,
-as far as the runs reach; the third is an observation about the epoch unit's state, not a
-proof.
+No proof was made that the last two are unobservable.
