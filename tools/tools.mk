@@ -91,3 +91,5 @@ $(foreach level,$(LEVELS),$(eval $(call eqcheck_level,$(level))))
 
 # Tool options that the layout's own stage scripts read through a hook
 export CTS_OPTIONS_HOOK := $(CURDIR)/tools/cts_options.tcl
+
+include tools/reset_sim.mk
