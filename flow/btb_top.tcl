@@ -8,6 +8,9 @@ set sram_corridor 20.0
 set bank_halo 2.0
 set max_channel 12.0
 set min_aspect 6.0
+# The hub's registers stay in the middle of the strip, between the pins of bank 0 and bank 3.
+set hub_span {0.38 0.62}
+set hub_patterns {u_fetch_stage.* u_epoch.* u_maint_sched.* u_select.* u_apb.counter* u_apb.answer_* u_apb.acknowledge* u_apb.pred_off* u_apb.slot_select*}
 
 # Pins
 set pin_hor_layers {M4 M6}
@@ -63,9 +66,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 20
 set hold_margin 5
-# Sign-off's extraction reads the long strip wires about 15 ps slower than the flow's, so the
-# repair on routed wires aims that far past zero.
-set setup_margin 20
+# Sign-off's extraction read the strip's long wires about 21 ps slower than the flow's, so the
+# repair on routed wires aims 40 ps past zero.
+set setup_margin 40
 
 # Routing
 set signal_layers M2-M7

@@ -124,9 +124,51 @@ foreach name $banks {
     incr position
 }
 
+# Hub region
+# The request bus fans out to all four banks and their results meet at one select, so the
+# registers that drive and take them must sit halfway along the strip. Left alone, the placer
+# pulls them west toward the update and slot ports, and the wires to the far bank miss the clock.
+if {[info exists hub_span]} {
+    lassign $hub_span from to
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block hub]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($from * $die_width * $dbu)}] [expr {round(($bank_height + $bank_halo) * $dbu)}] \
+        [expr {round($to * $die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    set group [odb::dbGroup_create $region hub]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern $hub_patterns {
+            if {[string match $pattern $name]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {!$members} { error "No instance matches the hub patterns" }
+    puts [format "Hub region: %d instances from x %.1f to %.1f um" $members [expr {$from * $die_width}] [expr {$to * $die_width}]]
+}
+
 # Rows and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
+# Channels between banks carry wires only: cells placed there would need more tracks out of the
+# channel than its width gives. The taps that tapcell put into them go again.
+foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+    set left_box [[$block findInst $left] getBBox]
+    set right_box [[$block findInst $right] getBBox]
+    set channel_box [list [$left_box xMax] 0 [$right_box xMin] [$left_box yMax]]
+    odb::dbBlockage_create $block {*}$channel_box
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_master} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > [lindex $channel_box 0] && [$box xMin] < [lindex $channel_box 2] && [$box yMin] < [lindex $channel_box 3]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
 insert_tiecells TIELOx1_ASAP7_75t_L/L -prefix TIE_ZERO_
 insert_tiecells TIEHIx1_ASAP7_75t_L/H -prefix TIE_ONE_
 

@@ -12,6 +12,13 @@ unset_dont_use [lmap twin [dict values $scan_twins] { string cat $twin _ASAP7_75
 
 # Global placement and buffer trees
 global_placement -timing_driven -density $place_density
+
+# The hub region has steered global placement. Repair and clock buffers join no group, and the
+# legalizer would push every cell outside a group out of its region, so the region goes now.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 source [file join [file dirname [info script]] stitch.tcl]
 estimate_parasitics -placement
 repair_design
