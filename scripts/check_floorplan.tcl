@@ -124,6 +124,17 @@ if {[info exists utilization]} {
         [format "%.2f%% of %.1f um2 outside the SRAM keep-outs, %.1f +- %.1f wanted" $value $free $utilization $utilization_tolerance]
 }
 
+# Threshold voltages
+# The specification allows SLVT for at most a quarter of the cells.
+set max_slvt_share 25.0
+set slvt 0
+foreach inst $cells {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / max(1, [llength $cells])}]
+verdict slvt_share [expr {[llength $cells] > 0 && $share <= $max_slvt_share}] \
+    [format "%.1f%% of %d cells are SLVT, at most %.1f%%" $share [llength $cells] $max_slvt_share]
+
 # Channels and outline
 lassign [box $die] die_x1 die_y1 die_x2 die_y2
 set die_width [expr {$die_x2 - $die_x1}]

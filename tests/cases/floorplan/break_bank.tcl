@@ -1,4 +1,5 @@
-# A placed bank with three floorplan faults: a turned SRAM, a cell in a halo, a pin on the wrong edge
+# A placed bank with four floorplan faults: a turned SRAM, a cell in a halo, a pin on the wrong edge
+# and too many SLVT cells
 source [file join [file dirname [info script]] .. .. .. flow common.tcl]
 
 read_lefs
@@ -38,5 +39,15 @@ set bpin [odb::dbBPin_create $bterm]
 set x [expr {[[$block getDieArea] xMax] / 2 + round(20.004 * $dbu)}]
 odb::dbBox_create $bpin $layer [expr {$x - 12}] 0 [expr {$x + 12}] 84
 $bpin setPlacementStatus PLACED
+
+# Two cells in five swapped to their SLVT twin
+set count 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_[LR]$} $name -> base]} continue
+    if {[incr count] % 5 >= 2} continue
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} { $inst swapMaster $twin }
+}
 
 write_def $::env(OUT_DEF)
