@@ -108,7 +108,7 @@ bank has no identity of its own.
 Port                  Dir   Meaning (captured at ``t+1`` for slot ``t``)
 ====================  ====  =========================================================
 clk, rst_n            in    clock; synchronous reset from the top, active low
-scan_en, test_mode    in    test controls
+scan_en               in    scan enable
 scan_in[7:0]          in    chain inputs
 scan_out[7:0]         out   chain outputs
 req_lookup            in    a lookup in this slot
@@ -227,7 +227,8 @@ apb_clk     10 ns      asynchronous to ``clk``
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and
 ``test_mode`` are 1. Resets are asynchronous at the pins, synchronized at the top, and
 synchronous everywhere else, because no scan flop of the kit has an asynchronous reset. In
-test mode the synchronized resets are held inactive, so that scan controls every flop.
+test mode the synchronized resets are held inactive, so that scan controls every flop. The
+banks' reset is held at the top, so a bank has no ``test_mode`` pin.
 
 Clock gates (``btb_clock_gate``) serve L0 entries and wide pipeline registers, with their test
 enable on ``scan_en``. Scan is full: 8 chains per bank and 4 at the top (chains 0 to 2 on

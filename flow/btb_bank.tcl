@@ -19,7 +19,7 @@ set clock_port clk
 set port_buffer BUFx4_ASAP7_75t_R
 set clock_side top
 set pin_rules {
-    top 0.30 0.49 {req_* epoch_* rst_n scan_en test_mode scan_in*}
+    top 0.30 0.49 {req_* epoch_* rst_n scan_en scan_in*}
     top 0.51 0.70 {early_* res_* scan_out*}
 }
 

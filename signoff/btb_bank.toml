@@ -19,7 +19,7 @@ sdc = ["constraints/btb_bank/shift.sdc"]
 # ports cross the top's strip without a register.
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
@@ -47,7 +47,7 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout after the first global placement"

@@ -1,14 +1,14 @@
 # Lowland-BTB bank, layout constraints
 
-# Functional timing with scan_en and test_mode left free, so that placement and repair also see
-# the scan shift paths and fix their hold. Sign-off's modes hold both pins by case analysis.
+# Functional timing with scan_en left free, so that placement and repair also see the scan
+# shift paths and fix their hold. Sign-off's modes hold it by case analysis.
 source [file join [file dirname [info script]] func_timing.sdc]
 
 # Test controls
-# scan_en and test_mode change only between shift and capture, on the tester's 10 ns clock, so
-# their own paths get the shift budget and not a functional cycle. They are driven 4 ns after an
-# edge, take 500 ps more across the top's strip, and are due at the next edge. The slew and load
-# limits still give scan_en its buffer tree.
-set test_controls [get_ports {scan_en test_mode}]
+# scan_en changes only between shift and capture, on the tester's 10 ns clock, so its own paths
+# get the shift budget and not a functional cycle. It is driven 4 ns after an edge, takes 500 ps
+# more across the top's strip, and is due at the next edge. The slew and load limits still give
+# it a buffer tree.
+set test_controls [get_ports scan_en]
 set_input_delay {*}$core -max 4500 $test_controls
 set_max_delay 10000 -from $test_controls

@@ -1,8 +1,6 @@
 # Lowland-BTB bank, functional mode
 
-# Scan and test mode are off in functional use, which clocks every flop from its data input
-# and lets the reset through.
+# Scan is off in functional use, which clocks every flop from its data input.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] func_timing.sdc]

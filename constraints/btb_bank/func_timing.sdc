@@ -48,7 +48,7 @@ set_output_delay {*}$core -min 0 $result
 # Test ports
 # They come from the west edge across the top's strip without a register, so they arrive later
 # than the request bus.
-set test_in [get_ports {scan_en test_mode scan_in[*]}]
+set test_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max $::test_input_ps $test_in
 set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max $::test_output_ps [get_ports {scan_out[*]}]

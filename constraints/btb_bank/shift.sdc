@@ -14,9 +14,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Shift takes every flop from its scan input, with test mode on.
+# Shift takes every flop from its scan input.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Top-level drivers and loads
 # A timing view is written with without_port_drivers set, because the driver would count into every arc.

@@ -9,7 +9,6 @@ module btb_bank #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out,
 

@@ -24,7 +24,7 @@ module scan_shift_tb #(
 `ifdef BTB_TOP
   btb_top dut (.clk, .apb_clk, .rst_n, .apb_rst_n, .scan_en, .test_mode, .scan_in, .scan_out);
 `else
-  btb_bank dut (.clk, .rst_n, .scan_en, .test_mode, .scan_in, .scan_out);
+  btb_bank dut (.clk, .rst_n, .scan_en, .scan_in, .scan_out);
 `endif
 
   // Clocks

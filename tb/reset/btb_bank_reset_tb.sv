@@ -15,7 +15,6 @@ module btb_bank_reset_tb;
   logic        clk;
   logic        rst_n;
   logic        scan_en;
-  logic        test_mode;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
@@ -104,7 +103,6 @@ module btb_bank_reset_tb;
 
   initial begin
     scan_en     = 1'b0;
-    test_mode   = 1'b0;
     scan_in     = '0;
     epoch_valid = 1'b0;
     epoch_slot  = '0;
