@@ -8,9 +8,13 @@ set sram_corridor 20.0
 set bank_halo 2.0
 set max_channel 12.0
 set min_aspect 6.0
-# The hub's registers stay in the middle of the strip, between the pins of bank 0 and bank 3.
-set hub_span {0.38 0.62}
-set hub_patterns {u_fetch_stage.* u_epoch.* u_maint_sched.* u_select.* u_apb.counter* u_apb.answer_* u_apb.acknowledge* u_apb.pred_off* u_apb.slot_select*}
+# Regions of a first placement, as shares of the strip's width: the registers that drive the
+# request bus or take the banks' results halfway along it, and the registers of the update and
+# slot ports above their pins in the west third.
+set placement_regions {
+    hub {0.38 0.62} {u_fetch_stage.* u_epoch.generation* u_maint_sched.staged* u_select.*}
+    ports {0.08 0.33} {u_update_queue.receive_* u_epoch.request*}
+}
 
 # Pins
 set pin_hor_layers {M4 M6}

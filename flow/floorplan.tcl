@@ -124,33 +124,6 @@ foreach name $banks {
     incr position
 }
 
-# Hub region
-# The request bus fans out to all four banks and their results meet at one select, so the
-# registers that drive and take them must sit halfway along the strip. Left alone, the placer
-# pulls them west toward the update and slot ports, and the wires to the far bank miss the clock.
-if {[info exists hub_span]} {
-    lassign $hub_span from to
-    set dbu [$block getDbUnitsPerMicron]
-    set region [odb::dbRegion_create $block hub]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($from * $die_width * $dbu)}] [expr {round(($bank_height + $bank_halo) * $dbu)}] \
-        [expr {round($to * $die_width * $dbu)}] [expr {round($die_height * $dbu)}]
-    set group [odb::dbGroup_create $region hub]
-    set members 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        foreach pattern $hub_patterns {
-            if {[string match $pattern $name]} {
-                $group addInst $inst
-                incr members
-                break
-            }
-        }
-    }
-    if {!$members} { error "No instance matches the hub patterns" }
-    puts [format "Hub region: %d instances from x %.1f to %.1f um" $members [expr {$from * $die_width}] [expr {$to * $die_width}]]
-}
-
 # Rows and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $sram_halo -halo_width_y $sram_halo

@@ -10,15 +10,50 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 unset_dont_use [lmap twin [dict values $scan_twins] { string cat $twin _ASAP7_75t_* }]
 
-# Global placement and buffer trees
-global_placement -timing_driven -density $place_density
-
-# The hub region has steered global placement. Repair and clock buffers join no group, and the
-# legalizer would push every cell outside a group out of its region, so the region goes now.
-foreach region [[ord::get_db_block] getRegions] {
-    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
-    odb::dbRegion_destroy $region
+# Placement regions
+# The request bus fans out to all four banks and their results meet at one select, so the
+# registers at both ends must sit halfway along the strip, while the update and slot ports'
+# registers belong above their pins. Left alone, the placer pulls the hub west and the port
+# registers east, and the far wires miss the clock. A first placement holds these registers in
+# regions, made here because the scan swap makes the flops anew. Cells outside a group stay
+# outside its region, so the regions then go and an incremental placement lets the logic
+# around the registers settle.
+if {[info exists placement_regions]} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set strip_bottom 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $bank_master} { set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}] }
+    }
+    set halo [expr {round($bank_halo * [$block getDbUnitsPerMicron])}]
+    foreach {name span patterns} $placement_regions {
+        lassign $span from to
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region [expr {round($from * [$die xMax])}] [expr {$strip_bottom + $halo}] \
+            [expr {round($to * [$die xMax])}] [$die yMax]
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        if {!$members} { error "No instance matches the patterns of region $name" }
+        puts "Region $name: $members instances"
+    }
+    global_placement -density $place_density
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+        odb::dbRegion_destroy $region
+    }
 }
+
+# Global placement and buffer trees
+global_placement -timing_driven -density $place_density {*}[expr {[info exists placement_regions] ? "-incremental" : ""}]
 source [file join [file dirname [info script]] stitch.tcl]
 estimate_parasitics -placement
 repair_design
