@@ -24,4 +24,27 @@ TOP_OWN_RTL := $(shell cat rtl/btb_top.f 2>/dev/null)
 TOP_RTL := $(BANK_RTL) $(TOP_OWN_RTL)
 
 include tools/tools.mk
+include tools/flat_timing.mk
 include flow/flow.mk
+
+# Sign-off
+# Every level from the RTL to GDS, the sign-off command at each level (the bank first, since the
+# top's run needs its pass) and the project's own checks. Each step runs even when one before it
+# failed, and the target fails at the end if any did.
+SIGNOFF := signoff
+SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing
+SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
+
+.PHONY: signoff
+signoff: route
+	@mkdir -p $(dir $(SIGNOFF_LOG)) && : > $(SIGNOFF_LOG)
+	@for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_ARGS); \
+		echo "signoff $$level exit $$?" >> $(SIGNOFF_LOG); \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check; \
+		echo "$$check exit $$?" >> $(SIGNOFF_LOG); \
+	done
+	@cat $(SIGNOFF_LOG)
+	@! grep -qv " exit 0$$" $(SIGNOFF_LOG)
