@@ -31,13 +31,16 @@ set pin_rules {
 # Power grid
 # M7 straps cross the banks and feed their M6 pins; M8 and M9 spread the current from the
 # M9 pins. The cut pitches keep the vias above M6 at the spacing the rule deck wants.
+# Each bank draws about 57 mA, which sign-off takes in at the middle of each M6 pin. With M7
+# every 10.8 um and M8 every 21.6 um the top dropped 1.10% on VDD and 1.39% on VSS, above its
+# 1.0% share, so both pitches are halved over the whole top.
 set pdn_pin_layer M9
 set pdn_rails {M1 M2}
 set pdn_straps {
     M5 0.120 0.072 5.400 0.300
     M6 0.288 0.096 5.400 0.513
-    M7 0.544 0.256 10.800 1.000
-    M8 1.600 1.000 21.600 2.000
+    M7 0.544 0.256 5.400 1.000
+    M8 1.600 1.000 10.800 2.000
     M9 1.600 1.000 21.600 2.000
 }
 set pdn_connects {

@@ -65,16 +65,21 @@ if {[llength $covered]} {
 }
 
 # Port buffers
-# Sign-off wants a buffer, an inverter or a register at every port. Placement leaves a few ports
-# on plain logic; each gets a buffer of its own, which the later repairs keep.
+# Sign-off wants a buffer or an inverter at every input and takes a register at an output.
+# Placement leaves a few ports on plain logic, or an input on a register, such as a reset on its
+# synchronizer's first flop; each gets a buffer of its own, which the later repairs keep.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
 set bare {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     foreach iterm [[$bterm getNet] getITerms] {
         if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential]} continue
+        if {[$master isBlock] || (!$input && [$master isSequential])} continue
         set cell [lindex [get_lib_cells */[$master getName]] 0]
         if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
         lappend bare [$bterm getNet]
