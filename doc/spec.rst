@@ -269,6 +269,16 @@ the north side and the decode and branch unit on the south. So the banks stand i
 
 The sizes are set in the flow's settings for each level, from the synthesized area.
 
+The top's logic is small for its strip, so the placer is free to draw it toward whichever pins
+pull hardest, and it drew the hub west toward the update and slot ports. The request bus then
+ran about 680 um to bank 3. Two regions therefore hold registers during a first placement: the
+hub's (fetch stage, generation table, staged maintenance operation and select) from 38% to 62%
+of the width, and the update and slot ports' input registers from 8% to 33%, above their pins.
+The regions then go and an incremental placement lets the logic settle around those registers,
+because the placer keeps every cell outside a region's group out of the region. The channels
+between banks carry wires only and have placement blockages, since cells there must leave
+through the channel's few tracks.
+
 Timing budget per cycle
 -----------------------
 

@@ -212,3 +212,244 @@ left in the design and not removed:
   every position of the replacement pointer showed no change in the runs.
 
 No proof was made that the last two are unobservable.
+
+Reset of the routed netlists
+----------------------------
+
+We also simulate the routed netlist of each level in four states, to see that no control
+output is unknown once the reset has acted. Every flop and SRAM word starts at X. The cells
+are the kit's own Verilog models, run without their specify blocks, so the simulation has zero
+delay. The kit ships these models for the RVT cells only, so the run makes a copy under
+``build/reset/`` in which each model is repeated under its LVT and SLVT names. Filler cells
+have no ports and are left out of the netlist copy. The SRAMs use the testbench model with
+plain writes, whose contents and read data start unknown. At the top, the four banks are the
+routed bank netlist, so the whole block is the routed layout.
+
+The benches hold ``scan_en`` and ``test_mode`` at 0, the scan inputs at 0 and every other input
+at an idle value. ``clk`` runs at 847 ps and, at the top, ``apb_clk`` at 10 ns with a phase
+offset. ``rst_n`` is low from time 0 for 16 ``clk`` edges, and ``apb_rst_n`` for 4 ``apb_clk``
+edges. Inputs change 100 ps after a rising edge and outputs are sampled on the falling edge.
+
+The bank bench drives the bank's pins as the top does. The first clear operation is sampled
+three edges after the release of ``rst_n``, and 256 of them clear every row. At the top the
+block clears itself from ``F0``. After the clear, both benches wait 256 idle cycles and then
+send 8 lookups of cleared sets, and the top reads ``ID`` and ``STATUS`` over the APB.
+
+==========  =====================================================================
+Level       Control outputs
+==========  =====================================================================
+btb_bank    ``early_hit`` and ``res_hit``
+btb_top     ``fetch_ready``, ``upd_ready``, ``slot_ack``, ``pred_early_valid``,
+            ``pred_early_hit``, ``pred_final_valid`` and ``pred_final_hit`` on ``clk``,
+            ``apb_pready`` and ``apb_pslverr`` on ``apb_clk``
+==========  =====================================================================
+
+Every control output must be 0 or 1 in every cycle from edge ``j+2`` of the core reset
+(``j`` being the first edge that samples ``rst_n`` low), and from the third ``apb_clk`` edge for
+the APB outputs. The first cycle in which an output is unknown is reported for each output.
+Data outputs (positions, offsets, types, targets, ``pred_final_gen`` and ``apb_prdata``) may be
+unknown while their valid is low, and ``scan_out`` is not checked. Along with this, the benches
+check the idle state and the probes:
+
+* No hit and no ``slot_ack`` in any cycle, and ``apb_pready`` and ``apb_pslverr`` low outside an
+  access.
+* ``fetch_ready`` and ``upd_ready`` at 0 until edge ``k+4`` and at 1 from there on.
+* An early prediction 4 edges and a final one 5 edges after each lookup and at no other time,
+  each a miss with every data output at 0. In the bank, the L0 and quarter results of each
+  lookup must have their data at 0.
+* ``ID`` reads ``0x4254_4231`` and ``STATUS`` shows ``CLEAR_DONE``, both without ``apb_pslverr``.
+
+``make reset-sim`` runs both levels, and ``make reset-sim-btb_bank`` or ``make reset-sim-btb_top``
+one of them. A run passes only when the simulator exits with 0 and the bench prints its pass
+line.
+
+==========  ===========================  ==================  =========  ======
+Level       Cells simulated              Cycles checked      Wall time  Result
+==========  ===========================  ==================  =========  ======
+btb_bank    51,427, with 12,660 flops    552 of ``clk``      0.5 s      pass
+            and 4 SRAMs
+btb_top     227,336 with the banks,      744 of ``clk`` and  1.7 s      pass
+            with 53,763 flops and 18     61 of ``apb_clk``
+            SRAMs
+==========  ===========================  ==================  =========  ======
+
+The times include compiling the netlists, on four threads. Every control output was already
+known in the first cycle checked, edge ``j+2``, at both levels.
+
+``make reset-sim-bad`` shows the check failing. It copies the bank netlist with the D pin of the
+``res_hit`` register left open (``tests/cases/reset/``), so that register never takes its reset
+value. The target passes only when the bank run fails with ``res_hit`` reported unknown:
+
+.. code-block:: text
+
+     res_hit unknown in 552 cycles, first after edge 3
+   RESET FAIL btb_bank: 1 control outputs unknown, 0 wrong idle values, 0 wrong probe results
+
+The runs do not cover test mode, scan shift, a reset asserted during traffic, or the timing of
+the netlists. No lookup hits, so the L0 entries' gated clocks only ever run with their enable
+low.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times the top with the bank's timing view, so a path into a bank ends at the bank's
+pin and the bank's own clock tree shows up only as the latency in that view. The flat run
+times the routed top and its four routed banks as one design, with the extracted wires of
+both levels. Every path inside a bank, across a bank's pins and between banks then runs
+through the real tree, from the ``clk`` port through the top's buffers and the bank's own
+down to the register.
+
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` in the place-and-route tool, once for
+each corner and mode, and checks the figures. Each session reads the following:
+
+=================  =========================================================================
+Input              How it is read
+=================  =========================================================================
+Libraries          The kit's standard cells of one corner (SS or FF) in the LVT, RVT and
+                   SLVT flavours, and the SRAM's typical-only view. No view of the bank is
+                   read.
+Netlists           The routed netlists of both levels (``make netlist-btb_bank
+                   netlist-btb_top``), linked with ``link_design -hier btb_top``, so that
+                   ``btb_bank`` comes from its own netlist
+Parasitics         The top's SPEF of the route stage, then the bank's SPEF once for each
+                   instance with ``read_spef -path u_bank0`` to ``u_bank3``
+Constraints        ``constraints/btb_top/func.sdc`` or ``shift.sdc``, read after the
+                   parasitics, with the tree marked as built and every clock propagated,
+                   as in the flow's stages after the clock tree
+=================  =========================================================================
+
+The derates (5% on cells and nets, 10% on the SRAM) and the uncertainty (25 ps for setup and
+8 ps for hold) come from the SDC, as in the flow, so nothing is added to them. Every figure
+that rests on the SRAM's view is an estimate. We load one corner per session, because with
+several corners loaded the views and the generated latencies get mixed. The four sessions run
+two at a time with four threads each.
+
+A net that crosses a bank's pin gets the top's part and the bank's part of its wire joined at
+the pin. For example, the request bit into ``u_bank3/req_gen[2]`` carries 2.83 fF of wire at
+the top and 3.65 fF inside the bank, and the flat run sees 6.48 fF on the one net. A session
+fails if a driver with a load has no parasitics. The top's adders leave 72 carry outputs
+unused, and their nets have no wire, so extraction writes nothing for them. They are counted
+on their own (``flat_unannotated_unloaded``) and do not fail the run.
+
+Results go to ``build/flat/``. Each session's folder holds the setup and hold reports in
+short form, the clock skew and latency, and a table of the ten worst endpoints with the worst
+path of each kind. ``build/flat/summary.txt`` has one ``KEY VALUE`` line for each figure,
+such as ``flat_setup_wns_ps_func_SS 34.2``. The paths are sorted into four kinds by where
+they start and end:
+
+=======  ===========================================================================
+Kind     Paths
+=======  ===========================================================================
+bank     From a register or SRAM of a bank to one of the same bank
+top      Between the top's own registers and SRAMs
+cross    From the top's registers into a bank, from a bank to the top's registers,
+         or from one bank to another
+port     From an input port or to an output port, at either level
+=======  ===========================================================================
+
+A session also fails when its worst path belongs to none of these kinds.
+
+Checks
+~~~~~~
+
+The check takes the worst setup and the worst hold slack over both corners and both modes. A
+negative slack passes only where signoff/pending lists ``flat-setup`` or ``flat-hold``, and a
+listed row whose slack is met fails, as for each level's own slack. A missing or
+non-numeric figure, a line that does not parse and any unannotated driver with a load also
+fail. ``make flat-timing-bad`` runs the check on the summary and open items in
+``tests/cases/flat/``, which hold an unlisted setup miss, a listed hold that is met, a missing
+hold figure and three unannotated drivers. It passes only when the check fails and names each
+of the four faults.
+
+Results
+~~~~~~~
+
+The figures below are from the layouts of commit bd38ab9. The design has 175,301 cells (the
+top's 18,085 and 39,304 in each bank), not counting fill. On a quiet machine each session
+takes 9 to 12 s and the whole target 21 s. Beside a sign-off run it took 21 to 23 s a session
+and 44 s in all.
+
+======  ======  =========  =========  =========  ========  ========
+Mode    Corner  Setup WNS  Setup TNS  Failing    Hold WNS  Hold TNS
+                (ps)       (ps)       endpoints  (ps)      (ps)
+======  ======  =========  =========  =========  ========  ========
+func    SS      +34.2      0          0          +19.8     0
+func    FF      +204.7     0          0          +3.0      0
+shift   SS      +121.4     0          0          +19.8     0
+shift   FF      +460.2     0          0          +3.0      0
+======  ======  =========  =========  =========  ========  ========
+
+In shift mode the clock is 10 ns, so the worst setup path is an APB answer path
+(``u_apb.held_index[2]`` to ``u_apb.answer_data[11]``), which keeps its 847 ps bound. Hold comes
+out the same in both modes, because the worst hold paths, into a bank's scan input at SS and
+from ``fetch_addr[38]`` at FF, are timed in both.
+
+Worst slack of each kind in functional mode (ps):
+
+=======  ========  =======  ========  =======
+Kind     Setup SS  Hold SS  Setup FF  Hold FF
+=======  ========  =======  ========  =======
+bank     +34.2     +19.8    +260.1    +9.6
+top      +48.8     +25.2    +280.7    +8.4
+cross    +74.7     +182.7   +388.2    +76.0
+port     +52.7     +31.4    +204.7    +3.0
+=======  ========  =======  ========  =======
+
+Comparison with each level's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levels' figures are those of the route stage, which times SS and FF together with the
+flow's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Flat
+     - Level's own
+   * - Inside a bank, setup at SS / FF
+     - +34.2 / +260.1
+     - bank +34.1 / +167.1
+   * - Inside a bank, hold at SS / FF
+     - +19.8 / +9.6
+     - bank +19.8 / +9.6
+   * - Top's registers, setup at SS
+     - +48.8
+     - top +48.8 (its fifth worst)
+   * - Top's registers, hold at SS / FF
+     - +25.2 / +8.4
+     - top +25.2 / +8.4
+   * - Request bus into ``u_bank0``, setup at SS
+     - +74.7
+     - top +75.2 at the bank's pin
+
+Paths inside a bank keep the bank's own slack to 0.1 ps. The top's tree adds the same latency
+to both ends of such a path, and the reconvergence pessimism removal takes back the derate on
+the shared part. The 0.1 ps that is left most likely comes from the clock's slew at the
+bank's pin, which the top's tree sets here and the SDC's driving cell in the bank's own run. At FF the bank's own
+worst setup path is a port path with a fixed budget, so the bank's registers have more room
+(+260.1 ps) than its summary shows (+167.1 ps). The top's register paths match exactly. The
+worst path across the boundary, from ``u_fetch_stage.lookup_valid`` to
+``u_bank0/req_tag_q[7]``, has 0.5 ps less slack flat than the top timed alone gives at the
+bank's pin ``req_tag[7]``, so the bank's view is slightly optimistic there. At FF the request
+bus into ``u_bank3`` differs by 0.3 ps the same way. No path fails flat that passes at its
+own level.
+
+Port paths are the exception. The SDC's port budgets count from the register nearest the mean
+clock arrival. With the banks flat, their registers count too, so the reference moves from one
+of the top's registers to one inside a bank (``u_bank1/u_l0.g_entry[70].target[10]`` at SS).
+We timed the top alone with the bank's view and the same SDC to see how far this goes:
+
+==========================================  ======  =======  ===========
+Port path (ps)                              Corner  Flat     Top alone
+==========================================  ======  =======  ===========
+Hold from ``fetch_addr[38]``                FF      +3.0     +12.0
+Setup to ``upd_ready``                      SS      +52.7    +65.7
+Setup to ``upd_ready``                      FF      +204.7   +239.3
+Setup from ``upd_target[31]``               FF      +222.7   +214.9
+==========================================  ======  =======  ===========
+
+The flat port figures carry this shift, in either direction, so the port budgets are judged by
+the top's own timing and by sign-off. The worst hold slack of the flat run (+3.0 ps) is such a
+port path, and a port path that fails only in the flat run must be checked there before it is
+listed.
