@@ -128,7 +128,8 @@ foreach name $banks {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Channels between banks carry wires only: cells placed there would need more tracks out of the
-# channel than its width gives. The taps that tapcell put into them go again.
+# channel than its width gives. The taps that tapcell put into them go again, and so do the
+# channel's rows, which would otherwise stand without a tap.
 foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
     set left_box [[$block findInst $left] getBBox]
     set right_box [[$block findInst $right] getBBox]
@@ -139,6 +140,12 @@ foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
         set box [$inst getBBox]
         if {[$box xMax] > [lindex $channel_box 0] && [$box xMin] < [lindex $channel_box 2] && [$box yMin] < [lindex $channel_box 3]} {
             odb::dbInst_destroy $inst
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [lindex $channel_box 0] && [$box xMax] <= [lindex $channel_box 2] && [$box yMin] < [lindex $channel_box 3]} {
+            odb::dbRow_destroy $row
         }
     }
 }
