@@ -77,6 +77,12 @@ set hold_margin 5
 # repair on routed wires aims 40 ps past zero.
 set setup_margin 40
 
+# Once routed globally, some 5,000 of the top's nets run over the banks, and repair buffers them
+# in SLVT for the sharp edges that such wires want, even where their paths have time to spare.
+# That took the routed top to 28.3% SLVT, over the specification's 25%. Behind the repair on
+# extracted wires, SLVT cells whose paths keep this much setup slack go to LVT.
+set slvt_recovery_margin 50
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -22,6 +22,9 @@ set before [list wns_before_repair_ps [format %.1f [worst_slack -max -scene slow
     hold_wns_before_repair_ps [format %.1f [worst_slack -min]]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists slvt_recovery_margin]} {
+    set recovered [recover_slvt $slvt_recovery_margin]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

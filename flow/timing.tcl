@@ -131,3 +131,86 @@ proc write_stage_summary {stage figures} {
     report_clock_skew -digits 1 > $reports/clock.rpt
     report_clock_latency -digits 1 >> $reports/clock.rpt
 }
+
+# Threshold recovery
+# Repair takes SLVT wherever it gains a little, also on paths with far more slack than they need.
+# Each SLVT cell off the clock network goes to its LVT twin, the cell with most slack first, and
+# comes back if a path through it then keeps less than margin of setup slack, or if a path
+# through a cell that drives it loses slack under the lesser of margin and what it had. The
+# twins share the layout, so no wire changes. Should the block still end with less setup slack
+# than before (by over half a picosecond, which the incremental timer moves paths that touch no
+# swapped cell), or with more slew or load violations, swaps are taken back from the last. Hold
+# repair follows. Returns the count of cells swapped.
+proc recover_slvt {margin} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+        if {[$master isFiller] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_L]
+        if {$twin eq "NULL"} continue
+        set on_clock 0
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} { set on_clock 1 }
+            if {[$iterm isInputSignal]} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} { lappend drivers [$driver getName] }
+                }
+            }
+        }
+        if {$on_clock} continue
+        set slack [inst_setup_slack [$inst getName]]
+        if {$slack >= $margin} {
+            lappend candidates [list $slack [$inst getName] [$master getName] ${base}_ASAP7_75t_L $drivers]
+        }
+    }
+    set setup_before [worst_slack -max]
+    set slew_before [sta::max_slew_violation_count]
+    set cap_before [sta::max_capacitance_violation_count]
+    set swapped {}
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack name master twin drivers
+        set floors [lmap pin $drivers { expr {min([pin_setup_slack $pin], $margin)} }]
+        replace_cell $name $twin
+        set keep [expr {[inst_setup_slack $name] >= $margin}]
+        foreach pin $drivers floor $floors {
+            if {[pin_setup_slack $pin] < $floor} { set keep 0 }
+        }
+        if {$keep} {
+            lappend swapped [list $name $master]
+        } else {
+            replace_cell $name $master
+        }
+    }
+    set taken_back 0
+    while {[llength $swapped] && ([worst_slack -max] < min($setup_before, $margin) - 0.5 \
+        || [sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $cap_before)} {
+        lassign [lindex $swapped end] name master
+        replace_cell $name $master
+        set swapped [lrange $swapped 0 end-1]
+        incr taken_back
+    }
+    puts "SLVT recovery: [llength $swapped] of [llength $candidates] SLVT cells with $margin ps of setup slack went to LVT, $taken_back taken back at the end"
+    return [llength $swapped]
+}
+
+# Worst setup slack over the pins of an instance, and at one pin
+proc inst_setup_slack {name} {
+    set worst 1e9
+    foreach pin [get_pins $name/*] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc pin_setup_slack {name} {
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack eq "" || $slack eq "INF"} { return 1e9 }
+    return $slack
+}
