@@ -276,8 +276,16 @@ hub's (fetch stage, generation table, staged maintenance operation and select) f
 of the width, and the update and slot ports' input registers from 8% to 33%, above their pins.
 The regions then go and an incremental placement lets the logic settle around those registers,
 because the placer keeps every cell outside a region's group out of the region. The channels
-between banks carry wires only and have placement blockages, since cells there must leave
-through the channel's few tracks.
+between banks carry wires only: they have placement blockages, since cells there must leave
+through the channel's few tracks, and no rows, which would otherwise stand without taps.
+
+Threshold voltages: synthesis and repair take LVT, RVT and SLVT cells as timing asks, and SLVT
+may be at most a quarter of the cells. Repair at the top buffers the nets that run over the
+banks in SLVT, for the sharp edges such wires want, also where their paths have time to spare.
+Behind the repair on extracted wires, the top's route stage therefore moves each SLVT cell off
+the clock network to its LVT twin wherever every path through it, and through its drivers,
+keeps 80 ps of setup slack at SS in the flow's timing (sign-off reads the strip's port paths
+up to 40 ps slower). The twins share the layout, so no wire changes.
 
 Timing budget per cycle
 -----------------------

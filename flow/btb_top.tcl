@@ -80,8 +80,11 @@ set setup_margin 40
 # Once routed globally, some 5,000 of the top's nets run over the banks, and repair buffers them
 # in SLVT for the sharp edges that such wires want, even where their paths have time to spare.
 # That took the routed top to 28.3% SLVT, over the specification's 25%. Behind the repair on
-# extracted wires, SLVT cells whose paths keep this much setup slack go to LVT.
-set slvt_recovery_margin 50
+# extracted wires, SLVT cells whose paths keep this much setup slack go to LVT. With 50 ps,
+# sign-off read a port path across the strip at +13.4 ps, since it counts port budgets from a
+# later clock arrival and reads the long wires slower than the flow does (up to 40 ps in all);
+# with 80 ps it reads +40.0 ps at SS, as without the step, and the top keeps 5.9% SLVT.
+set slvt_recovery_margin 80
 
 # Routing
 set signal_layers M2-M7
