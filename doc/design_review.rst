@@ -87,7 +87,7 @@ reading of the plan and the requirements, in which nothing was run.
    * - R11
      - The kit's SRAM model ORs writes and gives unknown data after a cycle without a read.
      - minor
-     - Our simulations use a plain-write model, and every SRAM-derived hit or fill is
+     - The project's simulations use a plain-write model, and every SRAM-derived hit or fill is
        qualified by a registered valid.
      - four-state reset simulation
    * - R12

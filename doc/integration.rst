@@ -9,10 +9,13 @@ instance. This page lists what the core's integrator needs beyond the interface 
 Views
 -----
 
-``make views`` builds, for each revision (base and ECO), the GDS, the LEF abstract, Liberty
-views at the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode,
-under ``build/views/``. The bank's own views are inside the top's GDS and need not be used by
-the core.
+``make route`` builds, for the base revision, the GDS of each level (``build/LEVEL/gds/``),
+the routed DEF and the SPEF of its extraction (``build/LEVEL/route/``), and the bank's LEF
+abstract and Liberty views at the slow, typical and fast corners (``build/btb_bank/abstract/``),
+each corner written in a session of its own. ``make netlist-btb_top`` writes the top's
+routed netlist (``build/btb_top/netlist/``). The SDC of each mode is in ``constraints/``. The
+top's own LEF abstract and Liberty views, and the views of the ECO revision, are not built
+yet. The bank's views are inside the top's GDS and need not be used by the core.
 
 Clocks and resets
 -----------------

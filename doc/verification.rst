@@ -216,7 +216,7 @@ No proof was made that the last two are unobservable.
 Reset of the routed netlists
 ----------------------------
 
-We also simulate the routed netlist of each level in four states, to see that no control
+The routed netlist of each level is also simulated in four states, to see that no control
 output is unknown once the reset has acted. Every flop and SRAM word starts at X. The cells
 are the kit's own Verilog models, run without their specify blocks, so the simulation has zero
 delay. The kit ships these models for the RVT cells only, so the run makes a copy under
@@ -320,7 +320,7 @@ Constraints        ``constraints/btb_top/func.sdc`` or ``shift.sdc``, read after
 
 The derates (5% on cells and nets, 10% on the SRAM) and the uncertainty (25 ps for setup and
 8 ps for hold) come from the SDC, as in the flow, so nothing is added to them. Every figure
-that rests on the SRAM's view is an estimate. We load one corner per session, because with
+that rests on the SRAM's view is an estimate. One corner is loaded per session, because with
 several corners loaded the views and the generated latencies get mixed. The four sessions run
 two at a time with four threads each.
 
@@ -364,42 +364,43 @@ of the four faults.
 Results
 ~~~~~~~
 
-The figures below are from the layouts of commit bd38ab9. The design has 175,301 cells (the
-top's 18,085 and 39,304 in each bank), not counting fill. On a quiet machine each session
-takes 9 to 12 s and the whole target 21 s. Beside a sign-off run it took 21 to 23 s a session
-and 44 s in all.
+The figures below are from the layouts of commit 4534271 (run record "Whole sign-off of both
+levels"). Each session took 13 to 16 s on a machine that was also running a sign-off.
 
 ======  ======  =========  =========  =========  ========  ========
 Mode    Corner  Setup WNS  Setup TNS  Failing    Hold WNS  Hold TNS
                 (ps)       (ps)       endpoints  (ps)      (ps)
 ======  ======  =========  =========  =========  ========  ========
-func    SS      +34.2      0          0          +19.8     0
-func    FF      +204.7     0          0          +3.0      0
-shift   SS      +121.4     0          0          +19.8     0
-shift   FF      +460.2     0          0          +3.0      0
+func    SS      +41.5      0          0          +22.8     0
+func    FF      +220.7     0          0          +8.5      0
+shift   SS      +85.0      0          0          +22.8     0
+shift   FF      +432.2     0          0          +8.5      0
 ======  ======  =========  =========  =========  ========  ========
 
-In shift mode the clock is 10 ns, so the worst setup path is an APB answer path
-(``u_apb.held_index[2]`` to ``u_apb.answer_data[11]``), which keeps its 847 ps bound. Hold comes
-out the same in both modes, because the worst hold paths, into a bank's scan input at SS and
-from ``fetch_addr[38]`` at FF, are timed in both.
+In shift mode the clock is 10 ns, so the worst setup path is one that keeps its 847 ps bound
+(the top's kind). Hold comes out the same in both modes, because the worst hold paths, inside
+a bank at SS and between the top's registers at FF, are timed in both.
 
 Worst slack of each kind in functional mode (ps):
 
 =======  ========  =======  ========  =======
 Kind     Setup SS  Hold SS  Setup FF  Hold FF
 =======  ========  =======  ========  =======
-bank     +34.2     +19.8    +260.1    +9.6
-top      +48.8     +25.2    +280.7    +8.4
-cross    +74.7     +182.7   +388.2    +76.0
-port     +52.7     +31.4    +204.7    +3.0
+bank     +45.5     +22.8    +258.7    +9.3
+top      +41.5     +23.9    +284.1    +8.5
+cross    +79.3     +143.8   +365.6    +64.2
+port     +55.2     +54.8    +220.7    +12.3
 =======  ========  =======  ========  =======
+
+Since every input port has a buffer (commit df5c5c6), the worst port hold at FF is +12.3 ps,
+where it was +3.0 ps on the layouts of commit bd38ab9.
 
 Comparison with each level's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The levels' figures are those of the route stage, which times SS and FF together with the
-flow's constraints.
+This comparison was made on the layouts of commit bd38ab9, whose flat run had 175,301 cells
+(the top's 18,085 and 39,304 in each bank, fill left out). The levels' figures are those of
+the route stage, which times SS and FF together with the flow's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +439,7 @@ own level.
 Port paths are the exception. The SDC's port budgets count from the register nearest the mean
 clock arrival. With the banks flat, their registers count too, so the reference moves from one
 of the top's registers to one inside a bank (``u_bank1/u_l0.g_entry[70].target[10]`` at SS).
-We timed the top alone with the bank's view and the same SDC to see how far this goes:
+The top was timed alone with the bank's view and the same SDC to see how far this goes:
 
 ==========================================  ======  =======  ===========
 Port path (ps)                              Corner  Flat     Top alone

@@ -15,7 +15,7 @@ L0_ENTRIES  Cells       Flops      Area with 4 SRAMs (um2)         Slack at 847 
 Every size in the accepted range falls short of the estimate in cells, though not in area:
 the plan took 67,000 cells at about 0.14 um2 each, and synthesis gives 0.18 um2 per cell, so
 112 entries come to 7,125 um2 of cells against the planned 9,400 um2 after scan and repair,
-and placement (run 003) to 8,830 um2. We took 112, the end
+and placement (record "Placement with timing repair") to 8,830 um2. 112 was taken, the end
 of the range nearest 67,000. The partition is neither padded nor cut, and the difference is
 stated in the README. The synthesis flow then gives 39,522 logic cells (39,531 in all,
 12,660 flops, SLVT 4.4%) at commit b1291b1, with sign-off's size check at 201,000.

@@ -40,7 +40,7 @@ Setup before the repair on routed wires was -89.3 ps. The picture of the routed 
 (doc/pictures/btb_top_route.png) shows the cause: the placer drew most of the top's logic to
 the west end, beside the indirect SRAMs, the APB block and the west-edge pins, so the hub is
 not at the die's centre line as the floorplan intends, and the request bus crosses nearly the
-whole strip to ``u_bank3``. The fixes we see are a placement region that holds the hub at the
+whole strip to ``u_bank3``. The fixes in view are a placement region that holds the hub at the
 centre of the strip, registering each counter's event before its increment, and driving each
 bank's request from registers of its own; the last two change the RTL. All are left to the
 next pass. The

@@ -132,6 +132,47 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 3,239
 
+   * - :doc:`007-placement-regions`
+     - bd38ab9
+     - btb_bank
+     - detailed route
+     - 34.1
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 9,519
+   * - :doc:`007-placement-regions`
+     - bd38ab9
+     - btb_top
+     - detailed route
+     - 43.6
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 3,039
+   * - :doc:`008-whole-signoff`
+     - 4534271
+     - btb_bank
+     - sign-off, whole
+     - 51.4
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 9,415
+   * - :doc:`008-whole-signoff`
+     - 4534271
+     - btb_top
+     - sign-off, whole
+     - 40.0
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 2,865
+
 .. toctree::
    :hidden:
 
@@ -141,3 +182,5 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    004-scan-stitching
    005-clock-tree-and-routing
    006-partial-signoff
+   007-placement-regions
+   008-whole-signoff

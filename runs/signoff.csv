@@ -1,15 +1,30 @@
 name,figure,value
 btb_bank,bench_cycles,10717
 btb_bank,bench_lookup_rate,1
-btb_bank,cell_area_um2,9430.43
+btb_bank,cell_area_um2,9415.28
 btb_bank,core_area_um2,23134.4
 btb_bank,die_area_um2,23134.4
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,2
-btb_bank,hold_slack_ns,0.009544
+btb_bank,hold_slack_ns,0.009231
 btb_bank,period_ns,0.847
-btb_bank,power_mw,39.5984
-btb_bank,setup_slack_ns,0.036379
+btb_bank,power_mw,39.4938
+btb_bank,setup_slack_ns,0.051391
 btb_bank,synth_cells,39769
 btb_bank,timed_endpoints,52418
-btb_bank,wire_length_um,512276
+btb_bank,wire_length_um,511247
+btb_top,bench_cycles,10717
+btb_top,bench_lookup_rate,1
+btb_top,cell_area_um2,2865.38
+btb_top,core_area_um2,130738
+btb_top,die_area_um2,130738
+btb_top,excepted_endpoints,948
+btb_top,exceptions,16
+btb_top,hold_slack_ns,0.008262
+btb_top,max_delays_ns,0.847
+btb_top,period_ns,0.847
+btb_top,power_mw,179.853
+btb_top,setup_slack_ns,0.040044
+btb_top,synth_cells,8809
+btb_top,timed_endpoints,14563
+btb_top,wire_length_um,437008
