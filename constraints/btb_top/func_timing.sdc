@@ -72,7 +72,7 @@ set_output_delay {*}$apb -max $::apb_ps $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Test ports
-# They stay still in functional use. We give them nearly the whole cycle, which the wires across
+# They stay still in functional use. They get nearly the whole cycle, which the wires across
 # the strip to the banks need. Chain 3 runs on apb_clk, every other chain on clk.
 set_input_delay {*}$core -max $::test_ps [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
