@@ -97,7 +97,9 @@ last column names the findings of the design review (Design review) that each ru
        slot's generation wraps to 0 and its old branches must miss. A recycle lands in the
        second sweep's completion cycle, and seven more follow the next sweep. Last, a near and
        two far branches of every slot must survive a sweep at generation 0 and again at
-       generation 7, so that each copy of the generations is seen with every bit at 0 and at 1
+       generation 7, so that each copy of the generations is seen with every bit at 0 and at 1.
+       Then one recycle of each slot from idle starts a sweep, and the slot's ``SLOT_INFO``
+       must read one old bump and no new one while that sweep runs, and no bumps after it
      - R4
    * - ``+test=queue +seed=5``
      - Lookups in every cycle while 14 resolutions wait, so exactly 8 are taken and
@@ -204,14 +206,22 @@ left in the design and not removed:
 * Bank: ``first[0]`` stuck at 1 in the L0's target select for position 0. Position 0's data is
   already masked by the offset, and a hit at position 0 always comes first, so the select is
   the same.
-* Top: the sweep start condition of ``old_count`` in the epoch unit stuck at 0. The epoch run
-  reads ``SLOT_INFO`` across sweep starts and sees the right counts with this mutant; why the
-  statement makes no visible difference has not been worked out, so it is listed as a
-  weakness of the runs.
-* Top: ``~update_remove`` stuck at 1 for one way of bank 2's merge. A removal in a full set at
-  every position of the replacement pointer showed no change in the runs.
+* Top: the sweep start condition of ``old_count`` in the epoch unit stuck at 0, for one slot.
+  The runs had read ``SLOT_INFO`` during a sweep for a few slots only. The epoch run now reads
+  every slot's counts during a sweep that its own recycle started, and again after it. The same
+  mutant applied by hand to slot 17 fails that run at slot 17 (``SLOT_INFO`` 0x00 where 0x10
+  is due), and the unchanged RTL passes it.
+* Top: ``~update_remove`` stuck at 1 for one way of bank 2's merge. A removal is an update
+  of type 0, so the mutant writes the removal's own entry into the way, with its type field at
+  0, where the RTL clears the way. Every reader of a main-table entry treats type 0 as an
+  empty way whatever its other fields hold: the lookup compare (type not 0 for a hit), the
+  update compare (``read_empty`` and ``read_branch``), the free-way choice, the L0 fill, which
+  takes only a way that hits, and the scrub, which keeps or clears such a way and leaves it
+  empty either way. So the row reads as a cleared
+  way, and no test can tell them apart. This reasoning comes from reading the RTL; it was not
+  proved by a tool.
 
-No proof was made that the last two are unobservable.
+The last whole sign-off draws are listed in the run record "Whole sign-off of both levels".
 
 Reset of the routed netlists
 ----------------------------

@@ -1357,7 +1357,8 @@ module btb_tb;
 
   // ------------------------------------------------------------------
   // epochs: eight recycles from idle, the seven-bump limit, recycles at a sweep's start and
-  // completion, and no stale hit after a generation wraps round
+  // completion, no stale hit after a generation wraps round, and each slot's counts across a
+  // sweep
 
   task automatic test_epoch();
     logic [41:0] packets [6];
@@ -1496,6 +1497,26 @@ module btb_tb;
         for (int s = 0; s < 32; s++)
           if (current_gen(s) != 7) fail($sformatf("slot %0d at generation %0d, not 7", s, current_gen(s)));
       end
+    end
+
+    // every slot's count moves from new to old when a sweep starts and clears when it
+    // completes: one recycle of each slot from idle starts a sweep, and SLOT_INFO is read
+    // while that sweep runs and again after it
+    wait_quiet();
+    wait_sweep_idle();
+    for (int s = 0; s < 32; s++) begin
+      logic [2:0] gen;
+      push_recycle(s);
+      wait_recycles_done();
+      gen = current_gen(s);
+      apb_write(12'h020, 32'(s));
+      apb_expect_value(12'h024, {25'd0, 3'd1, 1'b0, gen},
+                       $sformatf("SLOT_INFO of slot %0d in the sweep that its recycle started", s));
+      if (!model.sweep_running)
+        fail($sformatf("the sweep of slot %0d ended before SLOT_INFO was read", s));
+      wait_sweep_idle();
+      apb_expect_value(12'h024, {29'd0, gen},
+                       $sformatf("SLOT_INFO of slot %0d after the sweep", s));
     end
   endtask
 
