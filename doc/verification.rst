@@ -197,8 +197,9 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutant draws were caught at 28 of 30 (bank, where it stands in the
-top) and 29 of 30 (top), with the control draws passing at both levels. The survivors, each
-left in the design and not removed:
+top) and 29 of 30 (top), with the control draws passing at both levels, before the epoch run
+gained its check of every slot. At commit 50e7264 the top's draw caught 29 of 30 and all 20
+control draws. The survivors seen, each left in the design and not removed:
 
 * Bank: the clock of one L0 entry's clock gate inverted (entry 15's data gate). In a
   zero-delay simulation a flop clocked on the falling edge takes the same data half a cycle

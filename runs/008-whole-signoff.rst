@@ -109,6 +109,8 @@ faults, record)::
 Setup at TT +152.1 ps and at FF +196.8 ps; hold at SS +23.8 ps and at TT +14.6 ps. Shift mode:
 setup +73.5 ps at SS (an APB answer path, which keeps its 847 ps bound), hold as in func.
 Coverage 100% of lines and branches; mutants 96.7% (29 of 30), control draws 95% (19 of 20).
+The control survivor (the sweep start condition of one slot's ``old_count`` stuck at 0) got a
+better epoch run; see Repeats below.
 The denser grid of commit df5c5c6 brought the IR drop from 1.10% and 1.39% to 0.55% and
 0.59%. The recovery step cut the top's own leakage from 0.387 to 0.301 mW at TT; total power
 is 179.9 mW, of which 171.7 mW is the banks' and SRAMs'.
@@ -146,3 +148,20 @@ levels.
 Flat timing across the hierarchy (the top's and four banks' netlists with each level's
 parasitics): func setup +41.5 ps at SS and +220.7 ps at FF, hold +22.8 ps at SS and +8.5 ps at
 FF; shift setup +85.0 ps at SS, hold +8.5 ps at FF. No path misses in either mode.
+
+Repeats
+-------
+
+``make signoff THREADS=8`` in a clean clone of commit d4fdb0a (an SDC comment changed, the same
+DEF and GDS bytes) rebuilt both levels from the RTL, ran the sign-off command at the bank and
+the top and the project's checks, and exited 0: SIGNOFF PASS at both levels with the figures
+above (``lock`` was not applicable in that folder), and every project check passed. It took
+about 35 minutes.
+
+Commit 50e7264 adds to the epoch run a read of every slot's ``SLOT_INFO`` during a sweep that
+the slot's own recycle started. Both whole runs were repeated there with ``--record``: SIGNOFF
+PASS at both levels with the same timing, power, IR and DRC figures. The top's mutant draw
+caught 29 of 30 and every control draw (20 of 20, the epoch mutant caught by the epoch run);
+the one survivor, a removal's write into one way of bank 2, is reasoned unobservable in the
+verification plan. The bank's draw is unchanged (28 of 30, control 20 of 20).
+
