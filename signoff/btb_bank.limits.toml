@@ -26,3 +26,7 @@ ir_drop_pct = 1.0                   # half of the 2% per rail; the top's drop ad
 
 [power]
 macro_mw.fakeram_256x128 = 3.5      # each SRAM at full read rate
+
+[[goal]]
+figure = "die_area_um2"             # 203.040 x 113.940 um, the outline at 58% utilization, frozen with the RTL
+max = 23135

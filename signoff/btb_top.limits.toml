@@ -77,3 +77,7 @@ macro_mw.fakeram_256x128 = 3.5      # each SRAM at full read rate
 [[goal]]
 figure = "bench_lookup_rate"        # accepted lookups per cycle with fetch_valid high, after the initial clear
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # 906.768 x 144.180 um, four bank outlines, 12 um channels at most and the north strip, frozen with the RTL
+max = 130740
