@@ -17,16 +17,20 @@ BLOCK_LEFS_btb_top := $(ABSTRACT_DIR)/btb_bank.lef
 BLOCK_LIBS_btb_top := $(ABSTRACT_DIR)/btb_bank_slow.lib
 BLOCK_REPORTS_btb_top := $(BUILD)/btb_bank/report/summary.txt
 
-# $(call pnr_run,LEVEL,SCRIPT,IN_DB,OUT_DB[,CORNER])
+# $(call pnr_run,LEVEL,SCRIPT,IN_DB,OUT_DB[,CORNER[,LOG[,SETTINGS]]])
+# The log goes to BUILD/LEVEL/logs unless LOG names another file. SETTINGS are further
+# environment variables (NAME=value ...), which override the ones set here.
+pnr_log = $(or $(2),$(BUILD)/$(1)/logs/$(basename $(notdir $(3)))$(if $(4),-$(4)).log)
+pnr_label = $(1): $(if $(2),$(basename $(notdir $(2))),$(basename $(notdir $(3)))$(if $(4), $(4)))
 define pnr_run
-@mkdir -p $(dir $(4)) $(BUILD)/$(1)/logs
-@echo "$(1): $(basename $(notdir $(2)))$(if $(5), $(5))"
+@mkdir -p $(dir $(4)) $(dir $(call pnr_log,$(1),$(6),$(2),$(5)))
+@echo "$(call pnr_label,$(1),$(6),$(2),$(5))"
 @start=$$(date +%s); \
 CORNER=$(or $(5),slow) DESIGN_NAME=$(1) VERILOG_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
-ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" ADDITIONAL_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_REPORTS="$(BLOCK_REPORTS_$(1))" REPORTS_DIR=$(dir $(4)) \
-$(PNR) -threads $(THREADS) -exit $(2) > $(BUILD)/$(1)/logs/$(basename $(notdir $(2)))$(if $(5),-$(5)).log 2>&1 \
-|| { tail -n 20 $(BUILD)/$(1)/logs/$(basename $(notdir $(2)))$(if $(5),-$(5)).log; rm -f $@ $(4) $(basename $(4)).def; exit 1; }; \
-echo "$(1): $(basename $(notdir $(2)))$(if $(5), $(5)) took $$(( $$(date +%s) - start )) s"
+ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" ADDITIONAL_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_REPORTS="$(BLOCK_REPORTS_$(1))" REPORTS_DIR=$(dir $(4)) $(7) \
+$(PNR) -threads $(THREADS) -exit $(2) > $(call pnr_log,$(1),$(6),$(2),$(5)) 2>&1 \
+|| { tail -n 20 $(call pnr_log,$(1),$(6),$(2),$(5)); rm -f $@ $(4) $(basename $(4)).def; exit 1; }; \
+echo "$(call pnr_label,$(1),$(6),$(2),$(5)) took $$(( $$(date +%s) - start )) s"
 endef
 
 # $(call stage_rule,LEVEL,STAGE,PREVIOUS_STAGE,OTHER_INPUTS)
