@@ -26,6 +26,7 @@ TOP_RTL := $(BANK_RTL) $(TOP_OWN_RTL)
 include tools/tools.mk
 include tools/flat_timing.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # Sign-off
 # Every level from the RTL to GDS, the sign-off command at each level (the bank first, since the
