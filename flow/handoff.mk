@@ -110,3 +110,23 @@ $(foreach revision,$(HANDOFF_REVISIONS),\
 .PHONY: handoff
 handoff: route $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
+# Checks on bad inputs
+# Views of two small levels with known faults must fail, each fault by name, and the routed
+# top's GDS must be refused with a bank GDS other than the one it holds.
+HANDOFF_CASE := $(HANDOFF_DIR)/tests
+.PHONY: check-handoff-bad
+check-handoff-bad: $(HANDOFF_GDS_base)
+	@mkdir -p $(HANDOFF_CASE)
+	@if HANDOFF_DIR=tests/cases/handoff HANDOFF_FIGURES=tests/cases/handoff/figures \
+		HANDOFF_LEVELS="blk tests/cases/handoff/blk.def blk2 tests/cases/handoff/blk.def" \
+		$(STA) -no_init -no_splash -exit scripts/check_handoff.tcl > $(HANDOFF_CASE)/check.log 2>&1; then \
+		echo "hand-off check passed a bad case"; exit 1; fi
+	@grep FAIL $(HANDOFF_CASE)/check.log
+	@for fault in $$(cat tests/cases/handoff/expected_faults.txt); do \
+		grep -q "FAIL $$fault " $(HANDOFF_CASE)/check.log || { echo "fault $$fault not found"; exit 1; }; done
+	@$(KLAYOUT_PYTHON) tests/cases/handoff/other_bank.py $(HANDOFF_CASE)/other_bank.gds
+	@if $(KLAYOUT_PYTHON) flow/handoff_gds.py --gds $(HANDOFF_GDS_base) --top btb_top --block $(HANDOFF_CASE)/other_bank.gds \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --output $(HANDOFF_CASE)/btb_top.gds > $(HANDOFF_CASE)/gds.log 2>&1; then \
+		echo "hand-off GDS took another bank"; exit 1; fi
+	@grep "btb_bank differs" $(HANDOFF_CASE)/gds.log
+	@echo "hand-off checks fail the bad cases, as they should"

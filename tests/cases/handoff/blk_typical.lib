@@ -1,0 +1,59 @@
+library (blk_typical) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,fF);
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+  cell ("blk") {
+    pin ("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 1.0;
+    }
+    pin ("data_in") {
+      direction : input;
+      capacitance : 1.0;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("50");
+        }
+        fall_constraint (scalar) {
+          values ("50");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) {
+          values ("15");
+        }
+        fall_constraint (scalar) {
+          values ("15");
+        }
+      }
+    }
+    pin ("data_out") {
+      direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) {
+          values ("100");
+        }
+        cell_fall (scalar) {
+          values ("100");
+        }
+        rise_transition (scalar) {
+          values ("20");
+        }
+        fall_transition (scalar) {
+          values ("20");
+        }
+      }
+    }
+  }
+}
