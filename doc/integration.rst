@@ -9,13 +9,76 @@ instance. This page lists what the core's integrator needs beyond the interface 
 Views
 -----
 
-``make route`` builds, for the base revision, the GDS of each level (``build/LEVEL/gds/``),
-the routed DEF and the SPEF of its extraction (``build/LEVEL/route/``), and the bank's LEF
-abstract and Liberty views at the slow, typical and fast corners (``build/btb_bank/abstract/``),
-each corner written in a session of its own. ``make netlist-btb_top`` writes the top's
-routed netlist (``build/btb_top/netlist/``). The SDC of each mode is in ``constraints/``. The
-top's own LEF abstract and Liberty views, and the views of the ECO revision, are not built
-yet. The bank's views are inside the top's GDS and need not be used by the core.
+``make handoff`` writes the views of the block into ``build/handoff/REVISION/``, one folder
+for each revision (only ``base`` so far). It runs ``make route`` first and takes about 70 s
+once both levels are routed. The bank's views come along, as the top was built with them,
+though the core needs only the top's.
+
+=========================  ===============================================================
+File                       Contents
+=========================  ===============================================================
+``btb_top.gds``            the whole block, one top cell with the ``btb_bank`` cell inside
+``btb_top.lef``            abstract for placement and routing
+``btb_top_CORNER.lib``     timing model at ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF)
+``btb_top_CORNER.spef``    parasitics of the top's own nets at that corner
+``btb_top.v``              routed netlist, with the banks as ``btb_bank`` instances
+``btb_top_MODE.sdc``       plain constraints of the ``func`` or ``shift`` mode
+``btb_bank*``              the same views of the bank
+=========================  ===============================================================
+
+Each Liberty view is written in a layout session of its own, from the routed top with the
+banks' views and the parasitics of the same corner, so the fast view carries fast delays
+only. The model is written from the functional constraints without the outside driving cell,
+which would otherwise count into every arc. The clock is propagated through the block's own
+tree, and the model gives its latency on ``clk`` and ``apb_clk`` (``max_clock_tree_path`` and
+``min_clock_tree_path``).
+
+The LEF obstructs every layer that the block uses over the whole die, except for a band along
+each edge on the layers that have pins there (84 nm deep on M4 and M5, 70 nm on M6 and 69 nm
+on M7). Within that band the pins and their own wires are open, and the straps, other nets'
+wires, the banks and the SRAMs are obstructed shape by shape. The supply pins are the M9
+straps, which lie under the M9 obstruction.
+
+The mode files in ``constraints/`` count the port budgets from the mean clock arrival of the
+routed tree, through a helper of the sign-off command. The plain SDC is written back from
+them with the routed level and its parasitics loaded at SS and FF, so every budget stands as a
+number against a fixed register clock pin (``-reference_pin``) and no file is sourced. Times
+are in ps and loads in fF, as its ``set_units`` line states. Driving cells name no library, so
+the file reads at any corner.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same
+values. The top's are the same bytes, and the bank's differ only in the numbering of inner
+nodes. The netlist is the routed one with its fill cells, which have no timing model and read
+as empty cells. Tap cells are left out.
+
+A new revision, such as the ECO, joins ``HANDOFF_REVISIONS`` in ``flow/handoff.mk`` with its
+routed database, its GDS and its folder of mode files.
+
+``make handoff`` ends with a check of each revision (``scripts/check_handoff.tcl``, run in
+OpenSTA), and ``make check-handoff-bad`` shows the check failing on views with thirteen known
+faults. The base revision passed at commit ca6825c, with these results at the top:
+
+=============  ==========================================================================
+View           Result
+=============  ==========================================================================
+LEF            906.768 x 144.180 um, the die of the routed DEF, with all 476 pins. Every
+               signal pin lies on an edge and clear of the obstructions.
+Liberty        All three load in OpenSTA. The worst clock-to-output is 1477, 1161 and
+               991 ps at SS, TT and FF, the worst setup 396, 276 and 201 ps, and the worst
+               hold 497 ps at SS and 345 ps at FF.
+Plain SDC      Read back in a session of its own, each mode gives the same ``check_setup``
+               report and slack as its mode file. Func has +41.5 ps of setup at SS and
+               +8.5 ps of hold at FF, shift +85.0 ps and +8.5 ps.
+GDS            One top cell. ``btb_bank`` is placed four times and equals the bank's own
+               GDS cell by cell.
+=============  ==========================================================================
+
+The worst values are the largest table entries over all pins. The bank passed the same
+checks (203.040 x 113.940 um, 256 pins). The top's ``check_setup`` report names the two reset
+inputs, which have no input delay, and 39 unconstrained endpoints (36 unread APB inputs and
+the first stages of the three reset synchronizers), as the mode files do. The plain func SDC
+was also read once by OpenSTA alone, with the routed netlist, the FF libraries, the bank's
+fast view and the FF SPEF. It loaded without an error and gave +8.45 ps of hold.
 
 Clocks and resets
 -----------------
