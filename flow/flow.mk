@@ -117,6 +117,16 @@ check-floorplan-bad: $(BUILD)/btb_bank/place/btb_bank.def
 	grep -q "FAIL $$fault" $(FLOORPLAN_CASE)/check.log || { echo "fault $$fault not found"; exit 1; }; done
 	@echo "floorplan check failed the broken floorplan as expected"
 
+# Pin order of the routed top
+# The base file was taken once from the signed-off layout, and the floorplan places the top's
+# pins from it since.
+PIN_ORDER_DEF ?= $(BUILD)/btb_top/route/btb_top.def
+PIN_ORDER_REVISION ?= base
+.PHONY: pin-order
+pin-order:
+	@DESIGN_NAME=btb_top DEF_FILE=$(PIN_ORDER_DEF) REVISION=$(PIN_ORDER_REVISION) OUT_FILE=pins/btb_top_$(PIN_ORDER_REVISION).pins \
+	ADDITIONAL_LEFS="$(BLOCK_LEFS_btb_top)" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/write_pin_order.tcl
+
 # Slack of the last stage against the open items
 SLACK_STAGE ?= route
 .PHONY: check-slack
