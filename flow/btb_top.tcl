@@ -22,6 +22,8 @@ set pin_ver_layers {M5 M7}
 set clock_port clk
 set port_buffer BUFx4_ASAP7_75t_R
 set clock_side left
+set pin_order pins/btb_top_base.pins
+# The floorplan check still holds each pin to its side by these rules.
 set pin_rules {
     top 0.42 0.58 {fetch_* pred_*}
     bottom 0.0 0.333 {upd_* slot_*}

@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # The floorplan places the pins before the power grid exists, so a few end up on or within two
 # tracks of a strap of their own layer, or of a block's edge, and the router cannot reach them
 # there, since wide metal needs more than the least spacing. Only these move, to free places in
-# their region; the others are held.
+# their region; the others are held. Pins that the floorplan fixed, such as the clock or those
+# of a pin-order file, stay where they are.
 set fixed {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -32,6 +33,7 @@ set covered {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] eq "FIRM"} continue
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
             set metals $outlines

@@ -153,34 +153,39 @@ insert_tiecells TIELOx1_ASAP7_75t_L/L -prefix TIE_ZERO_
 insert_tiecells TIEHIx1_ASAP7_75t_L/H -prefix TIE_ONE_
 
 # Pins
-set placed {}
-foreach {side from to patterns} $pin_rules {
-    set length [expr {$side in {top bottom} ? $die_width : $die_height}]
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            set name [get_name $port]
-            if {$name ne $clock_port && $name ni $placed} { lappend names $name }
-        }
-    }
-    if {![llength $names]} { error "No ports match $patterns" }
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
-    lappend placed {*}$names
-}
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {$name ne $clock_port && $name ni $placed} { error "Port $name matches no pin rule" }
-}
-
-# The bank takes its clock in the middle of its pin edge, the top on the west edge at the strip.
-if {$clock_side in {top bottom}} {
-    set clock_layer [lindex $pin_ver_layers end]
-    set clock_location [list [expr {$die_width / 2}] [expr {$clock_side eq "top" ? $die_height : 0}]]
+# A level with a pin-order file takes every pin from it, the clock included.
+if {[info exists pin_order]} {
+    place_pin_order $pin_order
 } else {
-    set clock_layer [lindex $pin_hor_layers end]
-    set clock_location [list [expr {$clock_side eq "left" ? 0 : $die_width}] [expr {$die_height - $top_strip / 2}]]
+    set placed {}
+    foreach {side from to patterns} $pin_rules {
+        set length [expr {$side in {top bottom} ? $die_width : $die_height}]
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports -quiet $pattern] {
+                set name [get_name $port]
+                if {$name ne $clock_port && $name ni $placed} { lappend names $name }
+            }
+        }
+        if {![llength $names]} { error "No ports match $patterns" }
+        set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
+        lappend placed {*}$names
+    }
+    foreach port [get_ports *] {
+        set name [get_name $port]
+        if {$name ne $clock_port && $name ni $placed} { error "Port $name matches no pin rule" }
+    }
+
+    # The clock goes in the middle of a top or bottom pin edge, or at the strip on a side edge.
+    if {$clock_side in {top bottom}} {
+        set clock_layer [lindex $pin_ver_layers end]
+        set clock_location [list [expr {$die_width / 2}] [expr {$clock_side eq "top" ? $die_height : 0}]]
+    } else {
+        set clock_layer [lindex $pin_hor_layers end]
+        set clock_location [list [expr {$clock_side eq "left" ? 0 : $die_width}] [expr {$die_height - $top_strip / 2}]]
+    }
+    place_pin -pin_name $clock_port -layer $clock_layer -location $clock_location -force_to_die_boundary
+    place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 }
-place_pin -pin_name $clock_port -layer $clock_layer -location $clock_location -force_to_die_boundary
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
 save_stage

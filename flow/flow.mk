@@ -41,10 +41,13 @@ $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb ;
 $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
 endef
 
+# The floorplan reads the pin-order file that the level's settings name, if any.
+pin_order_file = $(shell sed -n 's/^set pin_order  *//p' flow/$(1).tcl)
+
 # Stages
 # Clock tree and routing join this chain after placement.
 define level_rules
-$(call stage_rule,$(1),floorplan,,$(NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
+$(call stage_rule,$(1),floorplan,,$(NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(call pin_order_file,$(1)))
 $(call stage_rule,$(1),scan,floorplan,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
 $(call stage_rule,$(1),pdn,scan,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
 $(call stage_rule,$(1),place,pdn,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
