@@ -100,25 +100,34 @@ place: $(foreach level,$(LEVELS),report-$(level)) abstract-btb_bank
 
 # Floorplan check
 # $(call floorplan_check,LEVEL,DEF)
-floorplan_check = DESIGN_NAME=$(1) DEF_FILE=$(2) ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+# PIN_ORDER holds the top to another revision's pin-order file, such as pins/btb_top_eco.pins.
+floorplan_check = DESIGN_NAME=$(1) DEF_FILE=$(2) PIN_ORDER="$(PIN_ORDER)" ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).def)
 	@$(foreach level,$(LEVELS),$(call floorplan_check,$(level),$(BUILD)/$(level)/place/$(level).def) &&) true
 
-# A bank floorplan with known faults must fail, each fault by name.
+# Floorplans with known faults must fail, each fault by name: a bank with four, and a top with
+# a pin off its place in the pin order.
 FLOORPLAN_CASE := $(BUILD)/tests/floorplan
-check-floorplan-bad: $(BUILD)/btb_bank/place/btb_bank.def
+
+# $(call floorplan_case,LEVEL,BREAK_SCRIPT,EXPECTED_FAULTS)
+define floorplan_case
 	@mkdir -p $(FLOORPLAN_CASE)
-	@DESIGN_NAME=btb_bank DEF_FILE=$< OUT_DEF=$(FLOORPLAN_CASE)/btb_bank_bad.def \
-	$(OPENROAD) -no_splash -threads $(THREADS) -exit tests/cases/floorplan/break_bank.tcl > $(FLOORPLAN_CASE)/break.log 2>&1 \
-	|| { tail -n 20 $(FLOORPLAN_CASE)/break.log; exit 1; }
-	@if $(call floorplan_check,btb_bank,$(FLOORPLAN_CASE)/btb_bank_bad.def) > $(FLOORPLAN_CASE)/check.log 2>&1; then \
-	echo "floorplan check passed a broken floorplan"; exit 1; fi
-	@cat $(FLOORPLAN_CASE)/check.log | grep FAIL
-	@for fault in $$(cat tests/cases/floorplan/expected_faults.txt); do \
-	grep -q "FAIL $$fault" $(FLOORPLAN_CASE)/check.log || { echo "fault $$fault not found"; exit 1; }; done
-	@echo "floorplan check failed the broken floorplan as expected"
+	@DESIGN_NAME=$(1) DEF_FILE=$(BUILD)/$(1)/place/$(1).def OUT_DEF=$(FLOORPLAN_CASE)/$(1)_bad.def ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit tests/cases/floorplan/$(2) > $(FLOORPLAN_CASE)/$(1)_break.log 2>&1 \
+	|| { tail -n 20 $(FLOORPLAN_CASE)/$(1)_break.log; exit 1; }
+	@if $(call floorplan_check,$(1),$(FLOORPLAN_CASE)/$(1)_bad.def) > $(FLOORPLAN_CASE)/$(1)_check.log 2>&1; then \
+	echo "floorplan check passed a broken $(1) floorplan"; exit 1; fi
+	@cat $(FLOORPLAN_CASE)/$(1)_check.log | grep FAIL
+	@for fault in $$(cat tests/cases/floorplan/$(3)); do \
+	grep -q "FAIL $$fault" $(FLOORPLAN_CASE)/$(1)_check.log || { echo "fault $$fault not found"; exit 1; }; done
+endef
+
+check-floorplan-bad: $(BUILD)/btb_bank/place/btb_bank.def $(BUILD)/btb_top/place/btb_top.def
+	$(call floorplan_case,btb_bank,break_bank.tcl,expected_faults.txt)
+	$(call floorplan_case,btb_top,move_top_pin.tcl,expected_top_faults.txt)
+	@echo "floorplan check failed the broken floorplans as expected"
 
 # Pin order of the routed top
 # The base file was taken once from the signed-off layout, and the floorplan places the top's

@@ -261,6 +261,63 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [listing $faults] : "$signal_pins signal pins on their edges and layers"}]
 
+# Pin order
+# A level that places its pins from a file is held to it. PIN_ORDER names the file of another
+# revision, such as the ECO's.
+if {[info exists pin_order]} {
+    if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} { set pin_order $::env(PIN_ORDER) }
+    set tech [[ord::get_db] getTech]
+    set tolerance [expr {max(round(0.001 * [$block getDbUnitsPerMicron]), [$tech getManufacturingGrid])}]
+    set faults {}
+    set listed {}
+    if {[catch {read_pin_order $pin_order} entries]} {
+        lappend faults $entries
+        set entries {}
+    }
+    foreach entry $entries {
+        lassign $entry edge offset layer name width depth
+        dict set listed $name 1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend faults "$name is not a port"
+            continue
+        }
+        set shapes {}
+        foreach bpin [$bterm getBPins] { lappend shapes {*}[$bpin getBoxes] }
+        if {[llength $shapes] != 1} {
+            lappend faults "$name has [llength $shapes] pin shapes, not one"
+            continue
+        }
+        set shape [lindex $shapes 0]
+        set touches [dict create left [expr {[$shape xMin] == [$die xMin]}] right [expr {[$shape xMax] == [$die xMax]}] \
+            bottom [expr {[$shape yMin] == [$die yMin]}] top [expr {[$shape yMax] == [$die yMax]}]]
+        if {![dict get $touches $edge]} { lappend faults "$name is not on the $edge edge" }
+        if {$edge in {top bottom}} {
+            set centre [expr {([$shape xMin] + [$shape xMax]) / 2.0 - [$die xMin]}]
+            set size [list [$shape getDX] [$shape getDY]]
+        } else {
+            set centre [expr {([$shape yMin] + [$shape yMax]) / 2.0 - [$die yMin]}]
+            set size [list [$shape getDY] [$shape getDX]]
+        }
+        if {abs($centre - $offset * [$block getDbUnitsPerMicron]) > $tolerance} {
+            lappend faults [format "%s at %.3f um, the file says %.3f" $name [um $centre] $offset]
+        }
+        set drawn [[$shape getTechLayer] getName]
+        if {$drawn ne $layer} { lappend faults "$name on $drawn, the file says $layer" }
+        if {$width ne "" && (abs([lindex $size 0] - $width * [$block getDbUnitsPerMicron]) > $tolerance ||
+            abs([lindex $size 1] - $depth * [$block getDbUnitsPerMicron]) > $tolerance)} {
+            lappend faults [format "%s is %.3f by %.3f um, the file says %s by %s" $name [um [lindex $size 0]] [um [lindex $size 1]] $width $depth]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[llength $entries] && [$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+            lappend faults "[$bterm getName] is missing from $pin_order"
+        }
+    }
+    verdict pin_order [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [listing $faults] : "[llength $entries] pins at the edges, offsets and layers of $pin_order"}]
+}
+
 # Routing layers
 set faults {}
 foreach {range kind} [list $signal_layers signal $clock_layers clock] {
