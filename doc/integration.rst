@@ -46,8 +46,9 @@ Pins
 
 The fetch request and the predictions are on the north edge, the update bus and the slot
 port on the south edge in the west third (the ECO moves the ``upd_*`` pins to the east third),
-and APB, scan, clocks and resets on the west edge. The pin order of each revision is in the
-flow's pin script and in the LEF of that revision.
+and APB, scan, clocks and resets on the west edge. The pin order of each revision is a file in
+``pins/`` (``btb_top_base.pins`` for the base), which the floorplan places the pins from, and
+in the LEF of that revision.
 
 Test
 ----
