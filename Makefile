@@ -27,21 +27,26 @@ include tools/tools.mk
 include tools/flat_timing.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
+include tools/eco_equiv.mk
 
 # Sign-off
-# Every level from the RTL to GDS, the sign-off command at each level (the bank first, since the
-# top's run needs its pass) and the project's own checks. Each step runs even when one before it
-# failed, and the target fails at the end if any did.
+# Every level from the RTL to GDS, the ECO revision on the base and the hand-off views of both,
+# then the sign-off command for each configuration (the bank first, since the top's run needs
+# its pass) and the project's own checks. Each step runs even when one before it failed, and the
+# target fails at the end if any did.
 SIGNOFF := signoff
-SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing
+SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco
+SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing \
+	check-eco-share check-floorplan-eco check-slack-eco equiv-eco
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 .PHONY: signoff
-signoff: route
+signoff: route eco handoff
 	@mkdir -p $(dir $(SIGNOFF_LOG)) && : > $(SIGNOFF_LOG)
-	@for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_ARGS); \
-		echo "signoff $$level exit $$?" >> $(SIGNOFF_LOG); \
+	@for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS); \
+		echo "signoff $$config exit $$?" >> $(SIGNOFF_LOG); \
 	done
 	@for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check; \

@@ -274,3 +274,7 @@ proc place_pin_order {file {patterns *}} {
 }
 
 source [file join [file dirname [info script]] $::env(DESIGN_NAME).tcl]
+# A revision of a level changes some of its settings.
+if {[info exists ::env(REVISION)] && $::env(REVISION) ni {"" base}} {
+    source [file join [file dirname [info script]] $::env(DESIGN_NAME)_$::env(REVISION).tcl]
+}

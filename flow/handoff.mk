@@ -3,10 +3,13 @@
 # Revisions
 # Each revision names its routed top (the DEF lies beside the database), the top's GDS and its
 # folder of mode SDC files. Every revision holds the same routed bank.
-HANDOFF_REVISIONS := base
+HANDOFF_REVISIONS := base eco
 HANDOFF_ODB_base := $(BUILD)/btb_top/route/btb_top.odb
 HANDOFF_GDS_base := $(BUILD)/btb_top/gds/btb_top.gds
 HANDOFF_SDC_DIR_base := constraints/btb_top
+HANDOFF_ODB_eco := $(BUILD)/btb_top_eco/eco/btb_top.odb
+HANDOFF_GDS_eco := $(BUILD)/btb_top_eco/gds/btb_top.gds
+HANDOFF_SDC_DIR_eco := constraints/btb_top_eco
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast

@@ -1,0 +1,101 @@
+I/O ECO revision
+================
+
+The core's next floorplan moves the prediction queue farther from the block and the branch
+unit east. Until the fetch-unit owner approves it, both revisions ship: the base, and an ECO
+revision built on the base's signed-off database. The ECO changes only the block's I/O.
+
+==============================  ==========================  ==========================
+Item                            Base                        ECO revision
+==============================  ==========================  ==========================
+``fetch_*`` input delay         340 ps                      424 ps
+``pred_*`` output delay         340 ps                      407 ps
+``upd_*`` pins                  south edge, west third      south edge, east third
+``slot_*``, APB, scan, clocks   as placed                   unchanged
+Update bus and slot budgets     380 ps                      380 ps
+==============================  ==========================  ==========================
+
+The RTL, the clock tree (its cells, their places and their sinks), the macros, and the
+bank's outline and pins are frozen. At most 2% of the placed cells of each level may be added
+or moved, counted against the base.
+
+Budgets
+-------
+
+The fetch request registers sit under their pins and the predictions leave from registers
+under theirs, so the larger budgets need no new cells. On the base layout the flow's timing
+with the revision's budgets gives +82.8 ps on the worst fetch input and +47.1 ps on the worst
+prediction output at SS. The revision's mode files (``constraints/btb_top_eco/``) set the two
+budget variables of the functional timing file and then read the base's files, which stay as
+they are.
+
+Update pins
+-----------
+
+The update bus has 121 pins: 120 inputs and ``upd_ready``. In the base they sit in the gap west
+of bank 0 and in the channel between banks 0 and 1, and their receive registers stand above
+them in the strip, from about 290 to 320 um (a few from 100 to 210 um). The registers keep their
+leaf clock buffers, so they cannot follow the pins east.
+
+The channel between banks 2 and 3 is 8.2 um wide, too narrow for 121 pins with the room that
+routing needs. The bank leaves M7 to the top, so the pins stand on M7 above bank 2 instead. They
+take every third M7 track between the top's M7 strap pairs, at least 0.2 um clear of a strap,
+from the west end of the east third, in the base's order from west to east. That puts them
+between 604.560 and 639.696 um, as close to the registers as the east third allows.
+``scripts/write_eco_pin_order.tcl`` writes ``pins/btb_top_eco.pins`` from the base's pin order
+(``make eco-pin-order``), and the ECO stage reads that file.
+
+Path from the pins
+------------------
+
+Each pin's wire runs north on M7 over bank 2 (about 114 um) into the strip, then west along the
+strip on M4 and M6 to the registers, 300 to 520 um in all. We take out the base's buffers
+between each pin and its registers (580 cells) and build a planned chain in their place:
+
+* the port buffer, a BUFx12f in SLVT, in the strip's south row right above the pin;
+* one more BUFx12f for every 125 um of path, on a straight line from the pin to the middle of
+  the gates that the pin serves, with the last one at half a span from them, for a sharp edge
+  at the register;
+* for ``upd_ready``, a repeater at its register and a port buffer above the pin.
+
+The chains' nets get a non-default rule of twice the width on M4 to M7, which halves their
+resistance for a little more capacitance. The repeater spacing follows from the wire: about
+0.25 fF and 20 ohm per um on M4, so a 125 um span costs about 40 ps of wire and 40 ps of cell.
+
+The plan costs 375 new cells (121 port buffers and 254 repeaters) and no moved cell. The top
+has 20,471 placed cells (taps, fill and macros apart), so 2% is 409.
+
+How it is built
+---------------
+
+``make eco`` runs ``flow/eco.tcl`` on the base's routed top, with the base's extracted wires:
+
+1. Fill is removed and an incremental global route opens.
+2. The ``upd_*`` pins move to their places in ``pins/btb_top_eco.pins``.
+3. The base's buffer trees behind those pins go, and the chains above are built and
+   legalized, every base cell held in place.
+4. The wires of the touched nets are destroyed, global routing closes, and the detailed
+   router routes them.
+5. One round of sizing and threshold swaps on extracted wires, with no buffer added and the
+   clock tree left alone, aims at 80 ps of setup slack. Sign-off reads the long strip paths up
+   to 40 ps slower than the flow. The resized cells are legalized and routed again.
+6. Fill goes back, and the database, DEF, SPEF and summary are written. GDS, picture and netlist
+   follow.
+
+The bank is carried into the revision unchanged.
+
+Checks
+------
+
+* ``make check-eco-share`` counts cells added and moved against the base in each level
+  (``scripts/eco_share.tcl``, taps, fill, decap and macros apart) and fails above 2%.
+  ``make check-eco-share-bad`` moves one cell in 40 and must fail.
+* ``make check-floorplan-eco`` holds the revision's pins to its pin-order file and its pin
+  sides, with the macros and banks at their base places.
+* ``make equiv-eco`` proves the revision's netlist equivalent to the base's routed netlist,
+  register by register and with no input held. ``make equiv-eco-bad`` swaps one gate and must
+  be refused.
+* ``signoff/btb_top_eco.toml`` is the revision's sign-off configuration. It includes the same
+  limits, takes the base's routed netlist as the synthesized netlist, so that equivalence is
+  proved against the frozen design, and has a ``[frozen]`` table that keeps the logic, the
+  clock tree and the outline of the base's routed layout.
