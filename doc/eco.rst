@@ -53,17 +53,18 @@ strip on M4 and M6 to the registers, 300 to 520 um in all. We take out the base'
 between each pin and its registers (580 cells) and build a planned chain in their place:
 
 * the port buffer, a BUFx12f in SLVT, in the strip's south row right above the pin;
-* one more BUFx12f for every 125 um of path, on a straight line from the pin to the middle of
+* one more BUFx12f for every 115 um of path, on a straight line from the pin to the middle of
   the gates that the pin serves, with the last one at half a span from them, for a sharp edge
   at the register;
 * for ``upd_ready``, a repeater at its register and a port buffer above the pin.
 
 The chains' nets get a non-default rule of twice the width on M4 to M7, which halves their
 resistance for a little more capacitance. The repeater spacing follows from the wire: about
-0.25 fF and 20 ohm per um on M4, so a 125 um span costs about 40 ps of wire and 40 ps of cell.
+0.25 fF and 20 ohm per um on M4 at the default width, so a 115 um span costs about 33 ps of wire
+and 40 ps of cell.
 
-The plan costs 375 new cells (121 port buffers and 254 repeaters) and no moved cell. The top
-has 20,471 placed cells (taps, fill and macros apart), so 2% is 409.
+The plan costs 408 new cells (121 port buffers and 287 repeaters) and no moved cell. The base
+top has 21,565 placed cells (taps, fill and macros apart), so 2% is 431.
 
 How it is built
 ---------------
@@ -76,8 +77,8 @@ How it is built
    legalized, every base cell held in place.
 4. The wires of the touched nets are destroyed, global routing closes, and the detailed
    router routes them.
-5. One round of sizing and threshold swaps on extracted wires, with no buffer added and the
-   clock tree left alone, aims at 80 ps of setup slack. Sign-off reads the long strip paths up
+5. One round of repair on extracted wires aims at 80 ps of setup slack. It sizes cells, swaps
+   threshold voltages and may buffer, and leaves the clock tree alone. Sign-off reads the long strip paths up
    to 40 ps slower than the flow. The resized cells are legalized and routed again.
 6. Fill goes back, and the database, DEF, SPEF and summary are written. GDS, picture and netlist
    follow.

@@ -1,10 +1,4 @@
 # I/O ECO on the routed top: update pins to the east third of the south edge
-#
-# The update bus's pins move about 330 um east of their base place, while its receive registers
-# stay on their leaf clock buffers. Each pin's buffer tree from the base is taken out and a
-# planned chain of repeaters takes its place: a port buffer in the strip right above the pin and
-# one repeater for every 200 um or part of it along the strip. Cells of the base stay where they
-# are, only the new cells are legalized, and only the touched nets are routed again.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing.tcl]
@@ -18,7 +12,7 @@ set db [ord::get_db]
 set reports $::env(REPORTS_DIR)
 set moved_ports upd_*
 set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set repeater_reach 125.0
+set repeater_reach 115.0
 set strip_bottom [expr {[um [[$block getDieArea] dy]] - $top_strip + 1.0}]
 set base_count [llength [$block getInsts]]
 
@@ -232,9 +226,10 @@ detailed_route {*}$route_args
 
 # Repair on extracted wires
 # The new wires push some of the strip's own nets aside, and sign-off reads the long paths along
-# the strip up to 40 ps slower than the flow does. One round of sizing and threshold swaps on the
-# extracted wires, with no buffer added and the clock tree left alone, aims past that. The
-# resized cells are then legalized and their nets routed again.
+# the strip up to 40 ps slower than the flow does. One round of repair on the extracted wires
+# aims past that, with the clock tree left alone. It sizes and swaps threshold voltages first,
+# and buffers only where that can't reach. The changed cells are then legalized and their nets
+# routed again.
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $reports/$::env(DESIGN_NAME).spef
@@ -242,7 +237,7 @@ read_spef $reports/$::env(DESIGN_NAME).spef
 lappend before wns_routed_ps [format %.1f [worst_slack -max -scene slow]] hold_wns_routed_ps [format %.1f [worst_slack -min]]
 set masters [cell_masters]
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap} -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer} -skip_last_gasp
 legalize_changed $masters
 global_route -end_incremental
 detailed_route {*}$route_args

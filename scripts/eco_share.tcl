@@ -1,10 +1,7 @@
 #!/usr/bin/env tclsh
-# Changed share of an ECO: cells added or moved against the base's placed cells
-#
-# Usage: eco_share.tcl LEVEL BASE.def ECO.def LIMIT_PCT
-# Taps, fill and decap are counted apart, as sign-off's placed_cells counts them, and macros are
-# left out. A resized cell
-# that keeps its place is not a move, and removed cells are listed but not counted.
+# Changed share of an ECO against its base
+# Taps, fill, decap and macros are counted apart, as sign-off's placed_cells counts them. A
+# resized cell that keeps its place is not a move, and removed cells are listed but not counted.
 
 proc components {file} {
     set cells [dict create "" 0]

@@ -1,8 +1,6 @@
-# ECO revision's pin order from the base's: update pins to the east third of the south edge
-#
-# The update pins keep their base order from west to east. They stand on M7 above bank 2, where
-# the bank leaves M7 to the top, on every third M7 track between the top's M7 straps, starting
-# at the west end of the east third, so that their wires to the update queue stay short.
+# ECO revision's pin order, from the base's
+# The update pins stand on M7 above bank 2, where the bank leaves M7 to the top, between the
+# top's M7 straps and from the west end of the east third, so that their wires stay short.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
