@@ -18,7 +18,7 @@ endef
 equiv-eco: $(BUILD)/btb_top/netlist/btb_top.v $(BUILD)/btb_top_eco/netlist/btb_top.v
 	@echo "btb_top eco: equivalence of the ECO netlist with the base's routed netlist"
 	$(call equiv_eco,$(BUILD)/btb_top_eco/netlist/btb_top.v,$(EQUIV_ECO_DIR)); \
-		status=$$?; tail -n 5 $(EQUIV_ECO_DIR)/eqcheck.log; \
+		status=$$?; tail -n 5 $(CURDIR)/$(EQUIV_ECO_DIR)/eqcheck.log; \
 		if [ $$status -ne 0 ]; then echo "equiv-eco: no proof (exit $$status)"; exit 1; fi
 
 equiv-eco-bad: $(BUILD)/btb_top/netlist/btb_top.v $(BUILD)/btb_top_eco/netlist/btb_top.v
@@ -26,5 +26,5 @@ equiv-eco-bad: $(BUILD)/btb_top/netlist/btb_top.v $(BUILD)/btb_top_eco/netlist/b
 	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(BUILD)/btb_top_eco/netlist/btb_top.v > $(BUILD)/tests/eco/candidate_bad.v
 	@cmp -s $(BUILD)/tests/eco/candidate_bad.v $(BUILD)/btb_top_eco/netlist/btb_top.v && { echo "equiv-eco-bad: no gate to swap"; exit 1; } || true
 	$(call equiv_eco,$(BUILD)/tests/eco/candidate_bad.v,$(BUILD)/tests/eco/eqcheck); \
-		status=$$?; tail -n 3 $(BUILD)/tests/eco/eqcheck/eqcheck.log; \
+		status=$$?; tail -n 3 $(CURDIR)/$(BUILD)/tests/eco/eqcheck/eqcheck.log; \
 		if [ $$status -eq 1 ]; then echo "equiv-eco refuses the bad case, as it should"; else echo "equiv-eco-bad: exit $$status, 1 wanted"; exit 1; fi
