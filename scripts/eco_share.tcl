@@ -60,9 +60,13 @@ set added 0
 set moved 0
 set resized 0
 set removed 0
+set macros_moved {}
 foreach {name entry} $eco {
     if {$name eq ""} continue
     lassign $entry master place
+    if {[kind $master] eq "macro" && (![dict exists $base $name] || [lindex [dict get $base $name] 1] ne $place)} {
+        lappend macros_moved $name
+    }
     if {[kind $master] ne "cell"} continue
     if {![dict exists $base $name]} {
         incr added
@@ -85,6 +89,11 @@ puts [format "%s: base placed cells %d (taps %d, fill %d, decap %d, macros %d ap
     [expr {[dict exists $counts base_decap] ? [dict get $counts base_decap] : 0}] \
     [expr {[dict exists $counts base_macro] ? [dict get $counts base_macro] : 0}]]
 puts [format "%s: added %d, moved %d, resized %d, removed %d" $level $added $moved $resized $removed]
+# Macros and banks stay at their base places.
+if {[llength $macros_moved]} {
+    puts "FAIL $level: macros not at their base places: [join $macros_moved { }]"
+    exit 1
+}
 if {$share > $limit} {
     puts [format "FAIL %s: changed share %.2f%% of placed cells, above %s%%" $level $share $limit]
     exit 1
