@@ -15,16 +15,16 @@ btb_bank,timed_endpoints,52418
 btb_bank,wire_length_um,511247
 btb_top,bench_cycles,10717
 btb_top,bench_lookup_rate,1
-btb_top,cell_area_um2,2865.38
+btb_top,cell_area_um2,2958.53
 btb_top,core_area_um2,130738
 btb_top,die_area_um2,130738
 btb_top,excepted_endpoints,948
 btb_top,exceptions,16
-btb_top,hold_slack_ns,0.008262
+btb_top,hold_slack_ns,0.008401
 btb_top,max_delays_ns,0.847
 btb_top,period_ns,0.847
-btb_top,power_mw,179.853
-btb_top,setup_slack_ns,0.040044
+btb_top,power_mw,179.828
+btb_top,setup_slack_ns,0.045613
 btb_top,synth_cells,8809
 btb_top,timed_endpoints,14563
-btb_top,wire_length_um,437008
+btb_top,wire_length_um,445106
