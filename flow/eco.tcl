@@ -178,21 +178,39 @@ foreach tree $trees {
         }
         foreach iterm $sink_iterms { $iterm connect $net }
     } else {
-        set driver [lindex $ends 0]
-        set net [$driver getNet]
+        # The base trees leave the driver and its other loads on the port's net, so they move
+        # to a net of their own and the port's net stays with the port.
+        set net [odb::dbNet_create $block eco_${name}_net_in]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend touched $net
         foreach inst $chain {
             [$inst findITerm A] connect $net
-            set net [odb::dbNet_create $block eco_${name}_net_[lsearch $chain $inst]]
+            if {$inst eq [lindex $chain end]} {
+                set net $port_net
+            } else {
+                set net [odb::dbNet_create $block eco_${name}_net_[lsearch $chain $inst]]
+                lappend touched $net
+            }
             [$inst findITerm Y] connect $net
-            lappend touched $net
         }
-        $bterm connect $net
-        lappend touched [$driver getNet]
     }
     lappend touched $port_net
 }
 global_connect
 puts "ECO: $removed buffers removed, [llength $added] repeaters added"
+
+# Each touched net has one driver, and a net named as a port carries that port.
+foreach net [lsort -unique $touched] {
+    set drivers 0
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } }
+    foreach term [$net getBTerms] { if {[$term getIoType] eq "INPUT"} { incr drivers } }
+    if {$drivers != 1} { error "Net [$net getName] has $drivers drivers after the edits" }
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} { error "Net [$net getName] is named as a port that it does not carry" }
+}
 
 # Wide wires
 # The chains' wires take twice the width on M4 to M7, which halves their resistance for a
