@@ -1799,12 +1799,28 @@ module btb_tb;
       wait_updates_done();
       for (int i = 0; i < 8; i++) begin
         l0_entry_t victim = model.l0[bank * L0_ENTRIES + model.l0_rr[bank]];
+        logic [45:0] victim_addr = {victim.packet, 2'(bank), victim.pos};
         if (victim.valid) begin
-          push_lookup({victim.packet, 2'(bank), victim.pos}, victim.slot);
-          push_lookup({victim.packet, 2'(bank), victim.pos}, victim.slot ^ 5'd1);
+          push_lookup(victim_addr, victim.slot);
+          push_lookup(victim_addr, victim.slot ^ 5'd1);
         end
         push_lookup(branch_at(packets[i], 4 * bank), slot);
-        push_idle(4);
+
+        // The victim is searched again in the cycle whose closing edge writes the fill, and must
+        // still give its old content. An entry whose data flops took the write on the wrong
+        // clock edge would already give the new branch's.
+        push_idle(1);
+        if (victim.valid) begin
+          fetch_item_t item = lookup_item(victim_addr, victim.slot, 0, "entry replaced in this cycle");
+          if (victim.slot == slot && victim.gen == current_gen(slot) && victim.kind != 3) begin
+            item.early_mode = EXPECT_HIT;
+            item.early_type = victim.kind;
+            item.early_target = victim.target;
+            item.word = 4 * bank + victim.pos;
+          end
+          push_fetch(item);
+        end
+        push_idle(3);
         wait_fetch_drained();
 
         // the fill lands four edges after the lookup, so the next victim is read after it
