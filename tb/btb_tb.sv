@@ -1523,8 +1523,14 @@ module btb_tb;
   // ------------------------------------------------------------------
   // update queue full, repeated updates of one branch, several branches in one quarter
 
+  // removal by a resolution of type 0, or by one not taken
+  function automatic void remove_branch(logic [45:0] addr, logic [4:0] slot, bit by_type);
+    push_update(addr, slot, current_gen(slot), 0, near_target(addr, 0), by_type ? 2'd0 : 2'd2, by_type);
+  endfunction
+
   task automatic test_queue();
     logic [41:0] packets [10];
+    logic [41:0] removal_set [4][8];
     logic [45:0] targets [10];
     logic [41:0] quarter;
     bit low_seen;
@@ -1598,6 +1604,82 @@ module btb_tb;
         members.push_back(added);
         wait_quiet(2);
       end
+    end
+
+    // removals of present branches from every way of a full set, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int v = 0; v < 8; v++) begin
+        removal_set[bank][v] = packet_in_set(8'h48 + 8'(bank), 34'((v + 1) << 7));
+        train(branch_at(removal_set[bank][v], 4 * bank + v % 4), 14, 0,
+              near_target(branch_at(removal_set[bank][v], 0), 42'(v + 16)), 2);
+      end
+      wait_updates_done();
+      for (int v = 0; v < 8; v++) begin
+        push_lookup(branch_at(removal_set[bank][v], 4 * bank), 14);
+        push_idle();
+      end
+      wait_quiet(2);
+
+      // Each removal clears its way, in L0 too, and a second one finds nothing. The freed way
+      // must take the next branch of the set, so the other seven stay.
+      for (int v = 0; v < 8; v++) begin
+        logic [41:0] added = packet_in_set(8'h48 + 8'(bank), 34'((v + 9) << 7));
+        logic [45:0] removed = branch_at(removal_set[bank][v], 4 * bank + v % 4);
+        logic [45:0] added_target = near_target(branch_at(added, 0), 42'(v + 32));
+        remove_branch(removed, 14, v % 2 == 0);
+        wait_updates_done();
+        push_expect(removed, 14, 0, EXPECT_MISS, EXPECT_MISS, 0, 0, -1, "removed branch");
+        push_idle(2);
+        remove_branch(removed, 14, v % 2 == 1);
+        wait_updates_done();
+        train(branch_at(added, 4 * bank + v % 4), 14, 0, added_target, 1);
+        wait_updates_done();
+        removal_set[bank][v] = added;
+        for (int i = 0; i < 8; i++) begin
+          push_lookup(branch_at(removal_set[bank][i], 4 * bank), 14);
+          push_idle();
+        end
+        push_idle(4);
+        push_expect(branch_at(added, 4 * bank), 14, 0, EXPECT_HIT, EXPECT_HIT, 1, added_target,
+                    4 * bank + v % 4, "branch in a freed way");
+        wait_quiet(2);
+      end
+    end
+
+    // every way emptied by a removal, through a sweep that keeps the rows and one that clears
+    // slot 14's stale ways, then filled again
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int v = 0; v < 8; v++)
+        remove_branch(branch_at(removal_set[bank][v], 4 * bank + v % 4), 14, v < 4);
+    end
+    wait_updates_done();
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      push_recycle(cycle == 0 ? 15 : 14);
+      wait_quiet();
+      wait_sweep_idle();
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int v = 0; v < 8; v++) begin
+          push_expect(branch_at(removal_set[bank][v], 4 * bank), 14, 0, EXPECT_MISS, EXPECT_MISS, 0, 0,
+                      -1, "removed branch after a sweep");
+          push_idle();
+        end
+      end
+      wait_fetch_drained();
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int v = 0; v < 8; v++) begin
+        removal_set[bank][v] = packet_in_set(8'h48 + 8'(bank), 34'((v + 17) << 7));
+        train(branch_at(removal_set[bank][v], 4 * bank + v % 4), 14, 0,
+              near_target(branch_at(removal_set[bank][v], 0), 42'(v + 48)), 2);
+      end
+      wait_updates_done();
+      for (int v = 0; v < 8; v++) begin
+        push_expect(branch_at(removal_set[bank][v], 4 * bank), 14, 0, EXPECT_NONE, EXPECT_HIT, 2,
+                    near_target(branch_at(removal_set[bank][v], 0), 42'(v + 48)), 4 * bank + v % 4,
+                    "set filled again after removals");
+        push_idle();
+      end
+      wait_quiet(2);
     end
 
     // several branches in one quarter, from the main table and then from L0
@@ -1962,6 +2044,32 @@ module btb_tb;
         item.word = word;
         push_fetch(item);
         push_idle(5);
+      end
+      wait_quiet();
+    end
+
+    // An update read of a branch that L0 holds at position 0, in every bank, with lookups of
+    // another packet in the slots around the read. The read's L0 search finds the entry while
+    // no lookup is searched, and its data must not reach a prediction.
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [41:0] other = {random32(), random32()};
+      longint first;
+      packet = {random32(), random32()};
+      branch = branch_at(packet, 4 * bank);
+      target = near_target(branch, {random32(), random32()} | 42'h80_0000);
+      train(branch, 8, 0, target, 2);
+      wait_quiet();
+      push_lookup(branch_at(packet, 0), 8);
+      push_idle(6);
+      push_expect(branch_at(packet, 0), 8, 0, EXPECT_HIT, EXPECT_HIT, 2, target, 4 * bank,
+                  "position 0 from L0");
+      wait_quiet();
+      first = model.now;
+      push_idle(2);
+      push_update(branch, 8, current_gen(8), 0, target, 2, 1, first + 5);
+      for (int n = -4; n <= 5; n++) begin
+        if (n == 0) push_idle();
+        else push_lookup(branch_at(other, 0), 8);
       end
       wait_quiet();
     end
