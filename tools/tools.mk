@@ -93,3 +93,4 @@ $(foreach level,$(LEVELS),$(eval $(call eqcheck_level,$(level))))
 export CTS_OPTIONS_HOOK := $(CURDIR)/tools/cts_options.tcl
 
 include tools/reset_sim.mk
+include tools/mutants.mk
