@@ -17,6 +17,10 @@ MUTANT_LEVELS_maint_insert_way6 := btb_bank
 MUTANT_RUNS_l0_first0_target_bit23 := test=review,seed=7 test=queue,seed=5
 MUTANT_RUNS_maint_insert_way6 := test=queue,seed=5
 
+# An equivalent rewrite of the select that l0_first0_target_bit23 changes, which the
+# equivalence check must prove
+MUTANT_EQUIV_CONTROL := l0_select_by_lookup@btb_bank
+
 # Copy of the RTL with the patch applied
 .PRECIOUS: $(MUTANT_DIR)/%/patched
 $(MUTANT_DIR)/%/patched: $(MUTANT_CASES)/%.patch $(TOP_RTL)
@@ -84,3 +88,6 @@ mutant-equiv:
 	done
 	@mv $(MUTANT_DIR)/equiv.txt.new $(MUTANT_DIR)/equiv.txt && cat $(MUTANT_DIR)/equiv.txt
 	@! grep -q "not proved" $(MUTANT_DIR)/equiv.txt
+
+.PHONY: mutant-equiv-control
+mutant-equiv-control: mutant-equiv-$(MUTANT_EQUIV_CONTROL)
