@@ -105,10 +105,13 @@ last column names the findings of the design review (Design review) that each ru
      - Lookups in every cycle while 14 resolutions wait, so exactly 8 are taken and
        ``upd_ready`` falls, then recovers; one branch updated six times and seven more of its
        set all hit, then two more replace ways 0 and 1; in every bank, removals of absent
-       branches in a full set at each position of the replacement pointer; several branches in
-       one quarter from main and from L0, L0 hits at positions 0 and 2 with the offset past
-       position 0, and a main hit ahead of an L0 hit in one quarter
-     - update queue full, R9, R10
+       branches in a full set at each position of the replacement pointer; in every bank, the
+       branch of each way of a full set removed, by type 0 or not taken, looked up, removed
+       again and replaced by a branch that must take the freed way, then every way emptied
+       through a sweep that keeps the rows and one that clears them, and filled again;
+       several branches in one quarter from main and from L0, L0 hits at positions 0 and 2
+       with the offset past position 0, and a main hit ahead of an L0 hit in one quarter
+     - update queue full, R9, R10, removals
    * - ``+test=apb +seed=6``
      - Every register at every ``paddr[1:0]``, strobes of ``CTRL`` and ``SLOT_SEL``, writes to
        the read-only registers, eight unmapped offsets, exact counters, each counter cleared
@@ -119,11 +122,13 @@ last column names the findings of the design review (Design review) that each ru
      - Resolutions of a recycled slot accepted the cycle before ``slot_ack`` and 1, 2 and 10
        cycles after, with the queue starved and written just before the bump; each fill drop
        rule in every bank (update window, write in slot ``t+1``, bump at ``t+1`` and ``t+2``,
-       lookups of one packet 1, 2 and 3 cycles apart); indirect and far branches early and
-       final, with and without their history and with an indirect entry of a later word; five
-       far branches in one indirect set; every L0 filled four times over, one branch at a
-       time, looking up the entry to be replaced next from its own slot and from another, and
-       at last every entry
+       lookups of one packet 1, 2 and 3 cycles apart); in every bank, an update read of a
+       branch that L0 holds at position 0 with lookups in the slots around it; indirect and
+       far branches early and final, with and without their history and with an indirect
+       entry of a later word; five far branches in one indirect set; every L0 filled four
+       times over, one branch at a time, looking up the entry to be replaced next from its own
+       slot and from another before the fill and again in the fill's own cycle, and at last
+       every entry
      - R3, R6, R7
    * - ``+test=fill_race +seed=8``
      - A branch in main but not in L0 is updated, and lookups of it take every slot while the
@@ -145,7 +150,7 @@ last column names the findings of the design review (Design review) that each ru
      - N3, R7
 
 R1 is covered by the latency check in every run, R11 by the four-state simulation of every
-run, and R2 by the floorplan check rather than the testbench. The runs take about 5 s together
+run, and R2 by the floorplan check rather than the testbench. The runs take about 8 s together
 in Verilator.
 
 A second copy of a branch, a fill that should have been dropped for a recycle, or an entry
@@ -155,6 +160,14 @@ L0 past its size one branch at a time, and the entry that the model replaces nex
 just before each fill. Positions move by one at each turn round the L0, and packets, targets
 and types are random, so that every entry holds every position and both values of each bit
 before it is looked up.
+
+The same entry is looked up once more two edges after the lookup whose fill replaces it. Its
+search then falls in the cycle whose closing edge writes the fill, and it must still give the
+old branch. An entry whose data flops took the fill half a cycle early would give the new
+branch's type and target under the old key. In the review run every entry of every bank is
+searched this way at least three times with the L0 full. An update's L0 rewrite cannot be met
+like this, because the rewrite holds the request slot in that cycle, so no lookup is searched
+there.
 
 Two plus-arguments help when a run fails: ``+trace`` prints the model's bumps, sweeps, fills,
 fill drops, and update reads and writes, with their edges, and ``+failure_limit=N`` lets a run
@@ -196,33 +209,89 @@ The testbench takes these readings, each from the intent of the interface descri
 Mutants that survive
 --------------------
 
-The sign-off command's mutant draws were caught at 28 of 30 (bank, where it stands in the
-top) and 29 of 30 (top), with the control draws passing at both levels, before the epoch run
-gained its check of every slot. At commit 50e7264 the top's draw caught 29 of 30 and all 20
-control draws. The survivors seen, each left in the design and not removed:
+At each level the sign-off command draws 30 mutants over all modules and 20 more in control
+logic. The bank's draw runs through ``u_bank0`` of the top's testbench. At commit fc156b5 the
+bank's draw caught 28 of 30 and the top's 29 of 30, with all 20 control mutants caught at
+both levels. The three survivors are kept as patches in ``tests/cases/mutants``.
+``make mutant-bench`` and ``make mutant-equiv`` apply each one to a copy of the RTL, run bench
+runs on it beside the unchanged RTL, and compare it with the unchanged RTL in the equivalence
+checker (tools folder, section "Mutants"). A patch changes the module, so the copy carries the
+mutant in all four banks, where the draw put it in one.
 
-* Bank: the clock of one L0 entry's clock gate inverted (entry 15's data gate). In a
-  zero-delay simulation a flop clocked on the falling edge takes the same data half a cycle
-  later, so no port shows it.
-* Bank: ``first[0]`` stuck at 1 in the L0's target select for position 0. Position 0's data is
-  already masked by the offset, and a hit at position 0 always comes first, so the select is
-  the same.
-* Top: the sweep start condition of ``old_count`` in the epoch unit stuck at 0, for one slot.
-  The runs had read ``SLOT_INFO`` during a sweep for a few slots only. The epoch run now reads
-  every slot's counts during a sweep that its own recycle started, and again after it. The same
-  mutant applied by hand to slot 17 fails that run at slot 17 (``SLOT_INFO`` 0x00 where 0x10
-  is due), and the unchanged RTL passes it.
-* Top: ``~update_remove`` stuck at 1 for one way of bank 2's merge. A removal is an update
-  of type 0, so the mutant writes the removal's own entry into the way, with its type field at
-  0, where the RTL clears the way. Every reader of a main-table entry treats type 0 as an
-  empty way whatever its other fields hold: the lookup compare (type not 0 for a hit), the
-  update compare (``read_empty`` and ``read_branch``), the free-way choice, the L0 fill, which
-  takes only a way that hits, and the scrub, which keeps or clears such a way and leaves it
-  empty either way. So the row reads as a cleared
-  way, and no test can tell them apart. This reasoning comes from reading the RTL; it was not
-  proved by a tool.
+With the runs described above, at commit f913eb5, the bank's draw catches 29 of 30 and the
+top's 29 of 30, and every control mutant at both levels. Both draws hold the same mutants as
+at commit fc156b5, and only the first survivor below changed its verdict.
 
-The last whole sign-off draws are listed in the run record "Whole sign-off of both levels".
+=========================  ======================  =========================================
+Patch                      Drawn at                Result
+=========================  ======================  =========================================
+l0_entry15_data_clock      bank, ``u_bank0``       caught by the review run
+l0_first0_target_bit23     bank, ``u_bank0``       not proved, differs at the bank's pins
+maint_insert_way6          top, ``u_bank2``        not proved, differs at the SRAM's pins
+=========================  ======================  =========================================
+
+**Entry 15's L0 data clock gate on the inverted clock.** In a zero-delay simulation the
+entry's generation, type and target then take a write at the falling edge, half a cycle
+before the RTL, while its key and valid bit keep to the rising edge. We had listed it as the
+same data half a cycle later, which it is not. A lookup searched in the cycle whose closing
+edge writes a fill into the entry sees the old branch's key with the new branch's data. The
+review run now makes that lookup for every entry (section "Runs"). With the patch the run fails
+at the first fill of entry 15 of bank 0 in a full L0 (edge 9012, seed 7). The branch looked up
+there, an indirect branch of slot 10 that misses without its history, hits with the new
+branch's type 2 and target. The unchanged RTL passes, and ``make mutant-bench`` checks both.
+On the bench of commit fc156b5 that target reports the mutant as surviving and fails. The
+sign-off draw at commit f913eb5 catches the mutant with the same run in Verilator.
+
+**first[0] stuck at 1 in bit 23 of the L0 target select for position 0.** Our earlier reading,
+that the select comes out the same, holds for lookups only. The L0 is also searched in a slot
+without a lookup, for example by an update read, which looks for its own position in any
+generation. When that position is 0 and L0 holds the branch, the mutant copies bit 23 of the
+entry's target into ``early_target`` while ``early_hit`` stays 0, where the RTL gives 0. The
+equivalence checker shows this at the bank. In
+``make mutant-equiv-l0_first0_target_bit23@btb_bank`` it exits with 1 on a difference at
+``early_target[23]``, and its trace ends in an update read at position 0 with no lookup. No port of the top shows it, because the hub registers the
+banks' early outputs only in a lookup's slot, and the first-hit select takes a bank's target
+only with its hit. The checker gave no proof of this:
+
+* With the whole block synthesized flat and compared with the flat RTL
+  (``make mutant-equiv-l0_first0_target_bit23@btb_top``), it stopped with exit 2 after 860 s,
+  having found no relation between the registers.
+* The same job run by hand with both resets named and a budget of 2,400 s ran out of time,
+  also with exit 2.
+* As a control, run by hand with the same job, the unchanged block synthesized flat is proved
+  equal to the flat RTL in 39 s. So the flat top is within the checker's reach. What it would
+  need here is the relation that ``early_target`` matters only while ``early_hit`` is 1, and it
+  did not find one.
+
+An equivalent rewrite of the same select, which takes position 0's data whenever a lookup is
+searched, is proved at the bank in 40 s (``make mutant-equiv-control``). The review run's update
+reads of an L0 entry at position 0 with lookups around them, and the queue run, pass on the RTL
+and on the mutant (``make mutant-bench-l0_first0_target_bit23``). The mutant stays listed as
+unproved.
+
+**~update_remove stuck at 1 in way 6's write data** (the top's draw, in bank 2). A removal
+reaches the bank as an update of type 0, so the mutant writes the removal's own entry into the
+way, with its type field at 0, where the RTL clears the way. Every reader of a main-table entry
+treats type 0 as an empty way whatever its other fields hold: the lookup compare (type not 0
+for a hit), the update compare (``read_empty`` and ``read_branch``), the free-way choice, the L0
+fill, which takes only a way that hits, and the scrub, which keeps or clears such a way and
+leaves it empty either way. At the bank the checker finds the difference at the SRAM's data
+pins (``make mutant-equiv-maint_insert_way6@btb_bank``, exit 1), in 62 bits of way 6's write
+data, which are all its bits but the type field. That is the difference the reading expects.
+The SRAMs are compared at their pins, so a proof would need their contents inside the
+comparison and a relation over every stored way, and we did not try one. The queue run now
+removes a present branch from every way of a full set in every bank, looks it up, removes it
+again and refills the way, and at last empties every way through a sweep that keeps the rows
+and one that clears them. It passes on the RTL and on the mutant
+(``make mutant-bench-maint_insert_way6``). The mutant stays listed as unproved, on the reading
+of the RTL above.
+
+``make mutant-equiv`` ran all three levels at commit f913eb5 in 19 minutes and failed, as it
+must while no survivor is proved. Every run here is on the frozen RTL.
+
+An earlier survivor of the top, the sweep start condition of ``old_count`` in the epoch unit
+stuck at 0 for one slot, is caught by the epoch run since commit 50e7264. The last whole
+sign-off draws are listed in the run record "Whole sign-off of both levels".
 
 Reset of the routed netlists
 ----------------------------
