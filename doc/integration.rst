@@ -10,8 +10,8 @@ Views
 -----
 
 ``make handoff`` writes the views of the block into ``build/handoff/REVISION/``, one folder
-for each revision (only ``base`` so far). It runs ``make route`` first and takes about 70 s
-once both levels are routed. The bank's views come along, as the top was built with them,
+for each revision, ``base`` and ``eco`` (see Revisions below). It runs ``make route`` and
+``make eco`` first and takes about 70 s a revision once they are built. The bank's views come along, as the top was built with them,
 though the core needs only the top's.
 
 =========================  ===============================================================
@@ -51,24 +51,24 @@ values. The top's are the same bytes, and the bank's differ only in the numberin
 nodes. The netlist is the routed one with its fill cells, which have no timing model and read
 as empty cells. Tap cells are left out.
 
-A new revision, such as the ECO, joins ``HANDOFF_REVISIONS`` in ``flow/handoff.mk`` with its
-routed database, its GDS and its folder of mode files.
+Each revision is named in ``HANDOFF_REVISIONS`` in ``flow/handoff.mk`` with its routed
+database, its GDS and its folder of mode files.
 
 ``make handoff`` ends with a check of each revision (``scripts/check_handoff.tcl``, run in
 OpenSTA), and ``make check-handoff-bad`` shows the check failing on views with thirteen known
-faults. The base revision passed at commit ca6825c, with these results at the top:
+faults. Both revisions passed at commit e943ac8, with these results at the top:
 
 =============  ==========================================================================
 View           Result
 =============  ==========================================================================
 LEF            906.768 x 144.180 um, the die of the routed DEF, with all 476 pins. Every
                signal pin lies on an edge and clear of the obstructions.
-Liberty        All three load in OpenSTA. The worst clock-to-output is 1477, 1161 and
-               991 ps at SS, TT and FF, the worst setup 396, 276 and 201 ps, and the worst
-               hold 497 ps at SS and 345 ps at FF.
-Plain SDC      Read back in a session of its own, each mode gives the same ``check_setup``
-               report and slack as its mode file. Func has +41.5 ps of setup at SS and
-               +8.5 ps of hold at FF, shift +85.0 ps and +8.5 ps.
+Liberty        All three load in OpenSTA. Base: the worst clock-to-output is 1400, 1024 and
+               874 ps at SS, TT and FF, the worst setup 417, 288 and 206 ps, and the worst
+               hold 405 ps at SS and 297 ps at FF. ECO: clock-to-output 1403, 1061 and 971 ps,
+               setup 417, 288 and 206 ps, hold 390 and 295 ps.
+Plain SDC      Read back in a session of its own, each mode of each revision gives the same
+               ``check_setup`` report and the same figures as its mode file.
 GDS            One top cell. ``btb_bank`` is placed four times and equals the bank's own
                GDS cell by cell.
 =============  ==========================================================================
@@ -76,9 +76,32 @@ GDS            One top cell. ``btb_bank`` is placed four times and equals the ba
 The worst values are the largest table entries over all pins. The bank passed the same
 checks (203.040 x 113.940 um, 256 pins). The top's ``check_setup`` report names the two reset
 inputs, which have no input delay, and 39 unconstrained endpoints (36 unread APB inputs and
-the first stages of the three reset synchronizers), as the mode files do. The plain func SDC
-was also read once by OpenSTA alone, with the routed netlist, the FF libraries, the bank's
-fast view and the FF SPEF. It loaded without an error and gave +8.45 ps of hold.
+the first stages of the three reset synchronizers), as the mode files do. On the base layout
+of commit ca6825c, before the top was rebuilt from its pin order, the plain func SDC was also
+read once by OpenSTA alone, with the routed netlist, the FF libraries, the bank's fast view and
+the FF SPEF. It loaded without an error and gave +8.45 ps of hold.
+
+Revisions
+---------
+
+Two revisions of the block ship, and the ECO revision awaits the fetch-unit owner's approval
+of the core's next floorplan. Both hold the same banks, and the ECO revision's netlist is
+proved equivalent to the base's. What differs:
+
+==============================  ==========================  ==========================
+Item                            ``base``                    ``eco``
+==============================  ==========================  ==========================
+``fetch_*`` input budget        340 ps                      424 ps
+``pred_*`` output budget        340 ps                      407 ps
+``upd_*`` pins                  south edge, 60.8 to         south edge, 604.6 to
+                                281.1 um                    639.7 um, on M7
+Pin order                       ``pins/btb_top_base.pins``  ``pins/btb_top_eco.pins``
+Mode files                      ``constraints/btb_top/``    ``constraints/btb_top_eco/``
+Sign-off configuration          ``signoff/btb_top.toml``    ``signoff/btb_top_eco.toml``
+==============================  ==========================  ==========================
+
+The ECO revision is built by ``make eco`` on the base's routed top, as the I/O ECO revision
+document describes. The update bus keeps its 380 ps budget in both.
 
 Clocks and resets
 -----------------
@@ -110,8 +133,10 @@ Pins
 The fetch request and the predictions are on the north edge, the update bus and the slot
 port on the south edge in the west third (the ECO moves the ``upd_*`` pins to the east third),
 and APB, scan, clocks and resets on the west edge. The pin order of each revision is a file in
-``pins/`` (``btb_top_base.pins`` for the base), which the floorplan places the pins from, and
-in the LEF of that revision.
+``pins/``: ``btb_top_base.pins``, which the floorplan places the pins from, and
+``btb_top_eco.pins``, which the ECO stage moves the update pins to. Each line gives a pin's
+edge, its offset along the edge in um, its layer and its name, and the LEF of each revision
+has the same pins.
 
 Test
 ----
