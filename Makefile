@@ -32,7 +32,8 @@ include tools/eco_equiv.mk
 
 # Sign-off
 # Every level from the RTL to GDS, the ECO revision on the base and the hand-off views of both,
-# then the sign-off command for each configuration (the bank first, since the top's run needs
+# with the base's routed netlist against which the ECO is proved, then the sign-off command for
+# each configuration (the bank first, since the top's run needs
 # its pass) and the project's own checks. Each step runs even when one before it failed, and the
 # target fails at the end if any did.
 SIGNOFF := signoff
@@ -42,7 +43,7 @@ SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 .PHONY: signoff
-signoff: route eco handoff
+signoff: route eco handoff netlist-btb_top
 	@mkdir -p $(dir $(SIGNOFF_LOG)) && : > $(SIGNOFF_LOG)
 	@for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS); \

@@ -28,3 +28,18 @@ btb_top,setup_slack_ns,0.045613
 btb_top,synth_cells,8809
 btb_top,timed_endpoints,14563
 btb_top,wire_length_um,445106
+btb_top-eco,bench_cycles,10717
+btb_top-eco,bench_lookup_rate,1
+btb_top-eco,cell_area_um2,3017.81
+btb_top-eco,core_area_um2,130738
+btb_top-eco,die_area_um2,130738
+btb_top-eco,excepted_endpoints,948
+btb_top-eco,exceptions,16
+btb_top-eco,hold_slack_ns,0.008458
+btb_top-eco,max_delays_ns,0.847
+btb_top-eco,period_ns,0.847
+btb_top-eco,power_mw,180.027
+btb_top-eco,setup_slack_ns,0.01849
+btb_top-eco,synth_cells,21565
+btb_top-eco,timed_endpoints,14563
+btb_top-eco,wire_length_um,477580
