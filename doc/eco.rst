@@ -23,9 +23,9 @@ Budgets
 -------
 
 The fetch request registers sit under their pins and the predictions leave from registers
-under theirs, so the larger budgets need no new cells. On the base layout the flow's timing
-with the revision's budgets gives +82.8 ps on the worst fetch input and +47.1 ps on the worst
-prediction output at SS. The revision's mode files (``constraints/btb_top_eco/``) set the two
+under theirs, so the larger budgets need no new cells. On the base layout of commit 4534271
+the flow's timing with the revision's budgets gave +82.8 ps on the worst fetch input and
++47.1 ps on the worst prediction output at SS, and the revision reads +72.2 ps and +47.7 ps. The revision's mode files (``constraints/btb_top_eco/``) set the two
 budget variables of the functional timing file and then read the base's files, which stay as
 they are.
 
@@ -77,9 +77,10 @@ How it is built
    legalized, every base cell held in place.
 4. The wires of the touched nets are destroyed, global routing closes, and the detailed
    router routes them.
-5. One round of repair on extracted wires aims at 80 ps of setup slack. It sizes cells, swaps
-   threshold voltages and may buffer, and leaves the clock tree alone. Sign-off reads the long strip paths up
-   to 40 ps slower than the flow. The resized cells are legalized and routed again.
+5. One round of repair on extracted wires aims at 80 ps of setup slack, since sign-off reads
+   the long strip paths up to 40 ps slower than the flow. It sizes cells, swaps threshold
+   voltages and may buffer, and leaves the clock tree alone. The changed cells are legalized
+   and routed again.
 6. Fill goes back, and the database, DEF, SPEF and summary are written. GDS, picture and netlist
    follow.
 
@@ -100,3 +101,11 @@ Checks
   limits, takes the base's routed netlist as the synthesized netlist, so that equivalence is
   proved against the frozen design, and has a ``[frozen]`` table that keeps the logic, the
   clock tree and the outline of the base's routed layout.
+
+Results
+-------
+
+At commit 3ea9288 the revision added 408 cells and moved none in the top (1.89% of its 21,565
+placed cells) and none in the bank, and its sign-off passed in full: setup +18.5 ps at SS, hold
++8.5 ps at FF, equivalence with the base's routed netlist and the frozen logic, clock tree and
+outline (run record "I/O ECO revision").
