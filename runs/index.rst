@@ -173,6 +173,67 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 2,865
 
+   * - :doc:`009-closure`
+     - ce0fa97
+     - btb_top
+     - detailed route, from the pin order
+     - 59.7
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 2,959
+   * - :doc:`009-closure`
+     - 56930fe
+     - btb_bank
+     - sign-off, whole, release
+     - 51.4
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 9,415
+   * - :doc:`009-closure`
+     - b70da5c
+     - btb_top
+     - sign-off, whole, release
+     - 45.6
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 2,959
+   * - :doc:`010-io-eco`
+     - 4534271
+     - btb_top, ECO trial 3
+     - sign-off, slack only
+     - -2.3
+     - -
+     - 8.3
+     - 0
+     - -
+     - -
+   * - :doc:`010-io-eco`
+     - 4534271
+     - btb_top, ECO trial 5
+     - sign-off, slack only
+     - 12.4
+     - 0
+     - 8.3
+     - 0
+     - -
+     - -
+   * - :doc:`010-io-eco`
+     - 3ea9288
+     - btb_top, ECO revision
+     - sign-off, whole
+     - 18.5
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 3,018
+
 .. toctree::
    :hidden:
 
@@ -184,3 +245,5 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    006-partial-signoff
    007-placement-regions
    008-whole-signoff
+   009-closure
+   010-io-eco
