@@ -14,7 +14,6 @@ set moved_ports upd_*
 set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set repeater_reach 115.0
 set strip_bottom [expr {[um [[$block getDieArea] dy]] - $top_strip + 1.0}]
-set base_count [llength [$block getInsts]]
 
 proc is_buffer {inst} {
     set master [$inst getMaster]
