@@ -62,6 +62,24 @@ of runs/signoff.csv:
 
 Neither level failed an item under the release bars, so nothing went to signoff/pending.
 
+``make signoff SIGNOFF_ARGS=--release`` then ran from a clean clone of commit 9c3e23b, with the
+mutant survivors' bench, and rebuilt every level, the ECO revision and the views. It took
+4,783 s and exited 0:
+
+::
+
+    SIGNOFF PASS btb_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    check-floorplan-route exit 0, check-route exit 0, check-slack exit 0, check-scan exit 0,
+    reset-sim exit 0, flat-timing exit 0, check-eco-share exit 0, check-floorplan-eco exit 0,
+    check-slack-eco exit 0, equiv-eco exit 0
+
+The clone had no locked folder beside it, so ``lock`` had nothing to compare there. The routed
+DEF files are the same bytes as in the runs above (bank f21d0634, top a517ef93, ECO b30e0f62),
+and ``record`` passed at all three (16, 17 and 17 figures). CI passed from a clean clone of
+commit 46951ff in 1,463 s.
+
 DRC beyond the default draw
 ---------------------------
 

@@ -122,6 +122,11 @@ Sign-off's ``frozen`` figures against the base's routed DEF are 408 cells added,
 ``u_fetch_stage.lookup_valid`` into bank 3 along the strip; the update paths themselves have
 more. The flow reads +31.0 ps of setup at SS and +8.5 ps of hold at FF.
 
+The release run of ``make signoff`` from a clean clone of commit 9c3e23b rebuilt the revision to
+the same DEF and gave ``SIGNOFF PASS btb_top-eco: 30 passed`` under the release bars, with
+``check-eco-share``, ``check-floorplan-eco``, ``check-slack-eco`` and ``equiv-eco`` passing
+(run record "Closure at the frozen outline").
+
 Not run on the revision: flat timing across the hierarchy and the scan shift simulation. The
 ECO changes no scan connection (equivalence with no input held covers the shift paths), and the
 revision's sign-off times the top with the banks' views.

@@ -233,6 +233,36 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 0
      - 3,018
+   * - :doc:`009-closure`
+     - 9c3e23b
+     - btb_bank
+     - make signoff, release, clean clone
+     - 51.4
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 9,415
+   * - :doc:`009-closure`
+     - 9c3e23b
+     - btb_top
+     - make signoff, release, clean clone
+     - 45.6
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 2,959
+   * - :doc:`009-closure`
+     - 9c3e23b
+     - btb_top, ECO revision
+     - make signoff, release, clean clone
+     - 18.5
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 3,018
 
 .. toctree::
    :hidden:
