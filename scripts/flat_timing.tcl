@@ -52,9 +52,10 @@ close $annotation_file
 
 # Constraints
 # The tree is in place, so the port budgets count from the mean clock arrival, as in the
-# flow's stages after the clock tree. The SDC carries the derates and the uncertainty.
+# flow's stages after the clock tree. The SDC carries the derates and the uncertainty, and the
+# revision's folder gives its budgets.
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints btb_top $mode.sdc]
+read_sdc [file join $::env(SDC_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Where a pin lies: at a port, in one of the banks or in the top's own cells
