@@ -1,6 +1,4 @@
-# Lowland-BTB top: settings that both revisions share
-
-design = "designs/btb_top.json"
+# Lowland-BTB top: settings that every configuration of the top shares
 
 # Test, clock and reset pins in functional mode. They are static or asynchronous there, and the
 # SDC gives them a nominal 50 ps from the edge.
@@ -30,19 +28,14 @@ gds = "build/btb_bank/gds/btb_bank.gds"
 lib = { slow = "build/btb_bank/abstract/btb_bank_slow.lib", typical = "build/btb_bank/abstract/btb_bank_typical.lib", fast = "build/btb_bank/abstract/btb_bank_fast.lib" }
 
 # APB inputs that the register map does not use: the interface description ignores the byte
-# offset and the protection type, writes only bit 0 of CTRL and bits 4 to 0 of SLOT_SEL under
-# strobe 0, and takes each access when apb_psel rises, while address and data are already valid.
+# offset and the protection type, and takes each access when apb_psel rises, while address and
+# data are already valid. The data bits and strobes that a revision leaves unread are listed in
+# its own file.
 
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "the byte offset and the protection type are ignored, as the interface description states"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
-         "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the writable fields are CTRL bit 0 and SLOT_SEL bits 4 to 0, both under strobe 0"
 
 [[allow]]
 what = "unread_input"
