@@ -49,6 +49,27 @@ set scan_chains {clk 8}
 # Placement
 set place_density 0.62
 
+# Spare clusters, name and point in um
+# Nine stand over the L0 between the SRAM pairs, two in each SRAM corridor at the pins, and one
+# in the rows above each pair.
+set spare_clusters {
+    l0sw 72.0 16.0
+    l0s 101.5 16.0
+    l0se 131.0 16.0
+    l0w 72.0 52.0
+    l0c 101.5 52.0
+    l0e 131.0 52.0
+    l0nw 72.0 88.0
+    l0n 101.5 88.0
+    l0ne 131.0 88.0
+    wcor0 28.7 20.0
+    wcor1 28.7 58.0
+    ecor0 174.3 20.0
+    ecor1 174.3 58.0
+    wtop 28.7 100.0
+    etop 174.3 100.0
+}
+
 # Clock tree
 # The estimate of the tree's wires takes M5's resistance, a third of the platform's clock figure.
 # SLVT buffers keep the insertion delay, and with it the derated skew, low.

@@ -70,6 +70,44 @@ set scan_chains {clk 3 apb_clk 1}
 # Placement
 set place_density 0.60
 
+# Spare clusters, name and point in um
+# The west region gets eight: in the indirect SRAMs' corridor, in the column beside bank 0,
+# above the SRAMs by the indirect result, and among the APB registers. Along the strip they
+# stand every 50 um in the west third, every 30 um over the hub and every 65 um east of it.
+# The strip's south row from 604 to 640 um stays free for the I/O ECO's port buffers, so the
+# cluster there stands in the north half.
+set spare_clusters {
+    wcor0 28.7 20.0
+    wcor1 28.7 60.0
+    wcol0 62.5 22.0
+    wcol1 62.5 62.0
+    ind 50.0 96.0
+    west 14.0 100.0
+    apb0 12.0 130.0
+    apb1 45.0 132.0
+    s0 95.0 130.0
+    s1 145.0 130.0
+    s2 195.0 130.0
+    s3 245.0 130.0
+    s4 295.0 130.0
+    h0 345.0 130.0
+    h1 375.0 130.0
+    h2 405.0 130.0
+    h3 435.0 130.0
+    h4 465.0 130.0
+    h5 495.0 130.0
+    h6 525.0 130.0
+    h7 555.0 130.0
+    e0 615.0 136.0
+    e1 680.0 130.0
+    e2 745.0 130.0
+    e3 810.0 130.0
+    e4 875.0 130.0
+}
+# East of the hub the strip holds no register, and spare flops there would draw the clock tree
+# 300 um further east (85 ps more insertion delay in a trial), so those clusters hold logic only.
+set spare_clusters_without_flops {e0 e1 e2 e3 e4}
+
 # Clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}

@@ -31,6 +31,30 @@ set scan_twins {
     DFFHQNx3 SDFHx3
 }
 
+# Spare cells
+# Every cluster holds the same mix, role and cell. The kit has no two-input mux, so an AO22 with
+# a spare inverter on the select stands in for one.
+set spare_mix {
+    flop0 SDFHx1_ASAP7_75t_R
+    flop1 SDFHx1_ASAP7_75t_R
+    nand0 NAND2x1_ASAP7_75t_L
+    nand1 NAND2x1_ASAP7_75t_L
+    nor0 NOR2x1_ASAP7_75t_L
+    nor1 NOR2x1_ASAP7_75t_L
+    aoi21 AOI21x1_ASAP7_75t_L
+    oai21 OAI21x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L
+    oai22 OAI22x1_ASAP7_75t_L
+    mux AO22x1_ASAP7_75t_L
+    inv0 INVx2_ASAP7_75t_L
+    inv1 INVx2_ASAP7_75t_L
+    buf2 BUFx2_ASAP7_75t_L
+    buf4 BUFx4_ASAP7_75t_L
+    buf12 BUFx12f_ASAP7_75t_L
+    tielo TIELOx1_ASAP7_75t_L
+    tiehi TIEHIx1_ASAP7_75t_L
+}
+
 # Block outline
 # The top is one row of west region, four banks and three channels, under a strip;
 # the bank takes the height that keeps this row at the aspect below.

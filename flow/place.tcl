@@ -54,6 +54,7 @@ if {[info exists placement_regions]} {
 
 # Global placement and buffer trees
 global_placement -timing_driven -density $place_density {*}[expr {[info exists placement_regions] ? "-incremental" : ""}]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] stitch.tcl]
 estimate_parasitics -placement
 repair_design

@@ -1,10 +1,11 @@
 # Scan chains: stitching checks and the shift simulation
 
-# The chains are stitched inside the placement stage, so the stitch script is one of its inputs.
+# The spares are placed and the chains stitched inside the placement stage, so both scripts are
+# among its inputs.
 scan_report = $(BUILD)/$(1)/place/scan_chains.rpt
 
 define stitch_rules
-$(call stamp_rule,$(BUILD)/$(1)/stamps/stitch,flow/stitch.tcl)
+$(call stamp_rule,$(BUILD)/$(1)/stamps/stitch,flow/spares.tcl flow/stitch.tcl)
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/stamps/stitch
 $(call scan_report,$(1)): $(BUILD)/$(1)/place/$(1).odb ;
 endef
