@@ -307,6 +307,60 @@ the clock network to its LVT twin wherever every path through it, and through it
 keeps 80 ps of setup slack at SS in the flow's timing (sign-off reads the strip's port paths
 up to 40 ps slower). The twins share the layout, so no wire changes.
 
+Spare cells
+-----------
+
+Each level carries spare cells for late changes in metal only, in clusters of one fixed mix.
+The spares are placed right after the first global placement, before the chains are stitched,
+so the outline, the pin order and the macro places stay as they were without them.
+
+===========  =====  ===================  =================================================
+Role         Count  Cell                 Use
+===========  =====  ===================  =================================================
+flop         2      SDFHx1, RVT          a new register; on the ungated ``clk`` and stitched
+NAND, NOR    2, 2   NAND2x1, NOR2x1      logic
+AOI, OAI     4      AOI21x1, OAI21x1,    logic, and a mux with an inverter
+                    AOI22x1, OAI22x1
+mux          1      AO22x1               a 2:1 mux with a spare inverter on the select; the
+                                         kit has no mux cell
+inverter     2      INVx2                logic, select of the mux
+buffer       3      BUFx2, BUFx4,        repeaters; the BUFx12f drives about 115 um of wire
+                    BUFx12f              as the I/O ECO's repeaters do
+tie          2      TIELOx1, TIEHIx1     constants; the TIELO holds every spare input low
+===========  =====  ===================  =================================================
+
+The 16 logic cells are LVT, and a full cluster takes 2.38 um2. The spare flops are scan flops
+of the design's own type: they sit on the ungated core clock, with D tied low and SE on
+``scan_en``, and the stitch takes them into the chains like any other flop. A flop marked
+``dont_touch`` would stop the clock-tree builder, so the flops are left free. The logic
+cells, ties and their tie nets are ``dont_touch``, with their outputs open.
+
+Clusters stand where a change is likely to need logic, and close enough to every cell that a
+change needs only short wires:
+
+* In the bank, nine over the L0 in a grid of three by three, two in each SRAM corridor next
+  to the SRAM pins, and one in the rows above each SRAM pair.
+* At the top, eight in the west region (two in the indirect SRAMs' corridor, two in the
+  column beside bank 0, one above the SRAMs by the indirect result and three among the APB
+  registers), and eighteen along the strip: every 50 um in the west third, every 30 um over
+  the hub from 345 to 555 um, and every 65 um east of it. The strip's south row from 604 to
+  640 um is kept for the I/O ECO's port buffers, so the cluster at 615 um stands in the
+  strip's north half. The strip holds no register east of the hub, and flops there would
+  draw the clock tree 300 um further east, so the five clusters east of it hold no flops.
+
+=========  ========  =====  =================  ================  ===================
+Level      Clusters  Cells  Largest distance   Share of area     Share of cells
+=========  ========  =====  =================  ================  ===================
+btb_bank   15        270    at most 45 um      at most 0.5%      at most 0.6%
+btb_top    26        458    at most 50 um      at most 2.5%      at most 2.5%
+=========  ========  =====  =================  ================  ===================
+
+The distance is Manhattan, from the centre of any standard cell that is not a spare to the
+centre of the nearest cluster, and the shares count taps but not fill. The bank's spares take
+36 um2, under half a point of its utilization. The figures measured on each routed layout are
+in the run record "Release 1.1", and ``make check-spares`` measures them on the routed DEFs.
+Repair may resize a spare flop, as it may any flop.
+
 Timing budget per cycle
 -----------------------
 
