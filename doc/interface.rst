@@ -113,6 +113,29 @@ packet, slot, generation and ``w``, the prediction is a miss (``hit`` 0), and la
 the packet are not reported.
 
 When ``CTRL.PRED_OFF`` is 1, both predictions report ``hit`` 0. The tables work as usual.
+A CTRL write takes effect at the ``clk`` edge at which the responder performs it, called ``W``
+here, which falls between the setup phase of the APB write and ``apb_pready``. The two
+predictions read PRED_OFF at different edges. The early prediction of a lookup accepted at
+edge ``t`` uses the value that PRED_OFF holds after edge ``t+3`` (it is registered at edge
+``t+4``), and the final prediction the value after edge ``t+4`` (registered at ``t+5``). So
+lookups accepted at edge ``W-3`` or later see the new value in both predictions, those
+accepted at ``W-5`` or earlier see the old value in both, and the lookup accepted at ``W-4``
+sees the old value in its early prediction and the new one in its final prediction. For
+example, when PRED_OFF is set at ``W``, that lookup can report an early hit and a final miss.
+
+``CTRL.IND_OFF`` exists in the IND_OFF ECO of release 1.1. The base RTL of release 1.0 has no
+such bit and reads CTRL bit 1 as 0. While a lookup sees IND_OFF at 1, it behaves as if the
+indirect table had no entry for it. When its chosen branch is of the indirect kind (stored
+type 3), the prediction is a miss and later branches in the packet are not reported, in the
+early and in the final prediction alike. This includes far direct branches, which are stored
+with type 3 and take their type and target from the indirect table. Other branches are
+predicted as usual, and the tables, updates (indirect table writes included), scrubbing and
+the counters keep working. PRED_OFF still forces every hit to 0.
+
+A lookup reads IND_OFF once, when the indirect table registers its hit at edge ``t+2``, so it
+uses the value that IND_OFF holds after edge ``t+1``. Both predictions are built from that one
+sample and never disagree about IND_OFF. Lookups accepted at edge ``W-1`` or later see the new
+value, and lookups accepted at ``W-2`` or earlier the old one.
 
 Entries and hashes
 ~~~~~~~~~~~~~~~~~~
@@ -308,8 +331,9 @@ while the core is in reset. Reads with an error return 0.
 Offset  Name         Access  Fields
 ======  ===========  ======  =========================================================
 0x000   ID           RO      ``0x4254_4231``
-0x004   CTRL         RW      bit 0 PRED_OFF; other bits read 0. Written only where
-                             ``apb_pstrb[0]`` is 1
+0x004   CTRL         RW      bit 0 PRED_OFF, bit 1 IND_OFF (release 1.1 ECO only,
+                             reads 0 in the base RTL); other bits read 0. Bits 1 and
+                             0 are written together, only where ``apb_pstrb[0]`` is 1
 0x008   STATUS       RO      bit 0 CLEAR_DONE (slot ``F0+256`` reached), bit 1 SWEEP_RUN, bits [11:8] resolutions
                              waiting, bits [23:16] the row the running sweep scrubs
                              next (a row counts as done once its write has issued;
@@ -356,6 +380,15 @@ Scrub against update                              Never interleaved; jobs altern
 Eighth recycle before a sweep completes           Waits with ``slot_ack`` low.
 Update and lookups on every cycle                 Maintenance starves; the queue fills and
                                                   ``upd_ready`` falls. This is allowed.
+CTRL write against lookups in flight              With the write at edge ``W``, IND_OFF
+                                                  is new for lookups accepted at ``W-1``
+                                                  or later in both predictions. PRED_OFF
+                                                  is new for lookups accepted at ``W-3``
+                                                  or later, and for ``W-4`` in the final
+                                                  prediction only. ``W`` lies between the
+                                                  setup phase and ``apb_pready``, so a
+                                                  lookup that samples inside that window
+                                                  may see either value.
 APB access during core reset                      Error, no effect.
 APB access across a core reset                    Performed if it reached the core before
                                                   the reset took effect, otherwise an
