@@ -36,15 +36,17 @@ SYNTH_RTL_btb_top := $(TOP_RTL)
 SYNTH_BLACKBOX_btb_bank :=
 SYNTH_BLACKBOX_btb_top := btb_bank
 
-# $(call synth_level,LEVEL)
+# $(call synth_level,NAME)
+# NAME is a level, or a copy of one with changed RTL, whose SYNTH_TOP_NAME gives the level.
+synth_top = $(or $(SYNTH_TOP_$(1)),$(1))
 define synth_level
-$(call stamp_rule,$(BUILD)/$(1)/synth/inputs.sha,$(SYNTH_RTL_$(1)) $(wildcard constraints/$(1)/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk)
+$(call stamp_rule,$(BUILD)/$(1)/synth/inputs.sha,$(SYNTH_RTL_$(1)) $(wildcard constraints/$(call synth_top,$(1))/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk)
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	@mkdir -p $$(@D)
 	@echo "$(1): synthesis"
-	@$(SYNTH) $(SYNTH_SCRIPT) -top $(1) -out $$(@D) -threads $(THREADS) -sdc constraints/$(1)/func.sdc \
-		-blackbox "$(SYNTH_BLACKBOX_$(1))" -lib "$(LIBERTY_SLOW)" -rtl "$(SYNTH_RTL_$(1))" \
+	@$(SYNTH) $(SYNTH_SCRIPT) -top $(call synth_top,$(1)) -out $$(@D) -threads $(THREADS) -sdc constraints/$(call synth_top,$(1))/func.sdc \
+		-blackbox "$(SYNTH_BLACKBOX_$(call synth_top,$(1)))" -lib "$(LIBERTY_SLOW)" -rtl "$(SYNTH_RTL_$(1))" \
 		> $$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/cells.txt
 	@grep -h "FLOW-040" $$(@D)/synth.log
@@ -67,19 +69,19 @@ EQCHECK_CLOCKS_btb_bank := clk
 EQCHECK_CLOCKS_btb_top := clk apb_clk
 EQCHECK_BUDGET_S ?= 3600
 
-# $(call eqcheck_level,LEVEL)
+# $(call eqcheck_level,NAME), NAME as for synth_level
 define eqcheck_level
 .PHONY: equiv-$(1)
 equiv-$(1): $(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/synth/netlist.v
 	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 	@echo "$(1): equivalence of $(EQUIV_NETLIST_$(1)) with the RTL"
-	@$(SYNTH) ref --top $(1) --threads $(THREADS) --lib "$(LIBERTY_SLOW)" $(addprefix --blackbox ,$(SYNTH_BLACKBOX_$(1))) \
+	@$(SYNTH) ref --top $(call synth_top,$(1)) --threads $(THREADS) --lib "$(LIBERTY_SLOW)" $(addprefix --blackbox ,$(SYNTH_BLACKBOX_$(call synth_top,$(1)))) \
 		--remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/reference.v \
 		--findings $(BUILD)/$(1)/eqcheck/findings.txt $(SYNTH_RTL_$(1)) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/eqcheck/reference.log; exit 1; }
-	@$(TCLSH) tools/remove_ports.tcl $(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/eqcheck/in/netlist.v $(1) scan_out
+	@$(TCLSH) tools/remove_ports.tcl $(EQUIV_NETLIST_$(1)) $(BUILD)/$(1)/eqcheck/in/netlist.v $(call synth_top,$(1)) scan_out
 	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
-	@$(TCLSH) tools/eqcheck_job.tcl -top $(1) -clocks "$(EQCHECK_CLOCKS_$(1))" -lib "$(LIBERTY_SLOW)" \
+	@$(TCLSH) tools/eqcheck_job.tcl -top $(call synth_top,$(1)) -clocks "$(EQCHECK_CLOCKS_$(call synth_top,$(1)))" -lib "$(LIBERTY_SLOW)" \
 		-findings $(BUILD)/$(1)/eqcheck/findings.txt -budget $(EQCHECK_BUDGET_S) -threads $(THREADS) \
 		> $(BUILD)/$(1)/eqcheck/job.yaml
 	@cd "$$$$(realpath $(BUILD)/$(1)/eqcheck)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
