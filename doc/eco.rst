@@ -1,5 +1,12 @@
+ECOs
+====
+
+Two ECOs are built on the signed-off layouts. The I/O ECO revision moves the update pins for
+the core's next floorplan and ships beside the base. The IND_OFF ECO of release 1.1 adds a
+control bit in metal only, from the spare cells, to both revisions.
+
 I/O ECO revision
-================
+----------------
 
 The core's next floorplan moves the prediction queue farther from the block and the branch
 unit east. Until the fetch-unit owner approves it, both revisions ship: the base, and an ECO
@@ -20,7 +27,7 @@ bank's outline and pins are frozen. At most 2% of the placed cells of each level
 or moved, counted against the base.
 
 Budgets
--------
+~~~~~~~
 
 The fetch request registers sit under their pins and the predictions leave from registers
 under theirs, so the larger budgets need no new cells. On the base layout of commit 4534271
@@ -30,7 +37,7 @@ budget variables of the functional timing file and then read the base's files, w
 they are.
 
 Update pins
------------
+~~~~~~~~~~~
 
 The update bus has 121 pins: 120 inputs and ``upd_ready``. In the base they sit in the gap west
 of bank 0 and in the channel between banks 0 and 1, and their receive registers stand above
@@ -46,7 +53,7 @@ between 604.560 and 639.696 um, as close to the registers as the east third allo
 (``make eco-pin-order``), and the ECO stage reads that file.
 
 Path from the pins
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Each pin's wire runs north on M7 over bank 2 (about 114 um) into the strip, then west along the
 strip on M4 and M6 to the registers, 300 to 520 um in all. We take out the base's buffers
@@ -67,7 +74,7 @@ The plan costs 408 new cells (121 port buffers and 287 repeaters) and no moved c
 top has 21,565 placed cells (taps, fill and macros apart), so 2% is 431.
 
 How it is built
----------------
+~~~~~~~~~~~~~~~
 
 ``make eco`` runs ``flow/eco.tcl`` on the base's routed top, with the base's extracted wires:
 
@@ -87,7 +94,7 @@ How it is built
 The bank is carried into the revision unchanged.
 
 Checks
-------
+~~~~~~
 
 * ``make check-eco-share`` counts cells added and moved against the base in each level
   (``scripts/eco_share.tcl``, taps, fill, decap and macros apart) and fails above 2%.
@@ -103,9 +110,74 @@ Checks
   clock tree and the outline of the base's routed layout.
 
 Results
--------
+~~~~~~~
 
 At commit 3ea9288 the revision added 408 cells and moved none in the top (1.89% of its 21,565
 placed cells) and none in the bank, and its sign-off passed in full: setup +18.5 ps at SS, hold
 +8.5 ps at FF, equivalence with the base's routed netlist and the frozen logic, clock tree and
 outline (run record "I/O ECO revision").
+
+IND_OFF in metal
+----------------
+
+The change request adds CTRL bit 1, IND_OFF. While it is 1, no prediction reports a branch
+whose type and target come from the indirect table, far direct branches included: the lookup
+reports a miss for that branch, as when the indirect table has no entry, and later branches in
+the packet are not reported. The tables, updates, the scrubber and the counters work as usual.
+A core reset clears the bit and an APB reset alone keeps it. The interface description
+(Lookup, Registers) gives the exact edges.
+
+The change is made after the base layers are fixed, so it is built from the spare cells with
+only connections, ties and wires changed, on the base and on the I/O ECO revision alike. As the
+requirements ask of an ECO, the frozen RTL and bench stay as they are: ``eco/ind_off/rtl.patch``
+holds the RTL change alone and ``eco/ind_off/tb.patch`` the model and bench change, and make
+applies both to a copy (``make ind-off-source``), simulates it (``make sim-ind-off``) and
+synthesizes it (``make synth-btb_top_ind_off``).
+
+Where the gate goes
+~~~~~~~~~~~~~~~~~~~
+
+Both predictions of a lookup must see one IND_OFF value, so the bit is sampled at one register
+that both take. The indirect result is registered once in the indirect table
+(``u_indirect.result_hit``, edge ``t+2``), and the hub copies it into the early register at
+``t+3`` and into the final register at ``t+4``. A gate on ``result_hit``'s input therefore
+serves both predictions and cannot let them disagree. ``result_hit`` sits in the west region
+above the indirect SRAMs, near the APB registers that hold CTRL, so one gate and short nets do
+it. In the layout the gate joins the reset term of the AND that feeds ``result_hit``, which is
+off the hit's path, so the register's next state is ``|win & released & ~ind_off`` as in the
+RTL patch. In the release 1.1 base's flow timing at SS its input has +158 ps of setup slack (the
+worst path of the I/O ECO revision is ``lookup_valid`` into bank 3, far from here).
+
+The other place would be the hub's select, where the indirect result meets the banks'. It is
+about 400 um east of the APB registers, it would need repeaters at the I/O ECO's 115 um
+spacing, and a gate there would be sampled twice (at ``t+3`` for the early prediction and
+``t+4`` for the final one), so it was not chosen. The RTL patch gates ``result_hit`` in the
+same place, so the metal-only netlist matches it register by register.
+
+Spares used
+~~~~~~~~~~~
+
+``eco/ind_off/metal.tcl`` maps each gate of the RTL patch onto a named spare and gives the
+reasoning and the existing nets it taps. It uses eleven spares in three clusters of the west
+region, and no base cell changes.
+
+===================  =====================  ======================================================
+RTL                  Spares                 Function
+===================  =====================  ======================================================
+``u_apb.ind_off``    apb1 flop0             the register, already on the ungated clock and in a
+                                            chain
+CTRL write           apb1 nand1, nor0       ``write_done & held_strobe & held_index == 1``, from
+                                            terms that synthesis shares among the registers
+next state           apb1 inv0, inv1,       ``write ? wdata[1] : ind_off & released``, one AOI22
+                     nand0, aoi22
+CTRL read bit 1      s0 nor0, nand0, nand1  the answer register's access term gains
+                                            ``mask & held_index == 1 & ind_off``
+``result_hit`` gate  ind nor0               ``released & ~ind_off`` on the reset input of the AND
+                                            that feeds ``result_hit``
+===================  =====================  ======================================================
+
+Two places needed care. The answer register's read bit also feeds its hold term, so the new
+term joins only the access term, on the AND-OR's A1 input, which arrives before its critical
+input. And the base's own CTRL write strobe runs on M6 and M7, so the write is made again from
+its terms, which the change reaches on lower layers. The flop is an SDFH with
+only QN, so the register is read inverted, as every flop of the design is.
