@@ -206,6 +206,85 @@ The testbench takes these readings, each from the intent of the interface descri
   parameter. It must match the bank's value, now 112 as chosen in the run record Trial
   synthesis and the L0 size.
 
+IND_OFF ECO of release 1.1
+--------------------------
+
+The IND_OFF ECO of release 1.1 adds CTRL bit 1, which makes a lookup whose chosen branch is
+of the indirect kind miss (Lowland-BTB interface, section Lookup). The release 1.0 RTL and
+testbench stay frozen, and the ECO's RTL and testbench changes are patches that make applies
+to a copy of them (``make ind-off-source``, then ``make sim-ind-off``). The model changes, the
+check and the runs of this section therefore exist only on that patched copy, and the frozen
+testbench has none of them.
+
+In the model, IND_OFF sits in CTRL beside PRED_OFF. A CTRL write with ``apb_pstrb[0]`` at 1
+writes both bits, a core reset clears IND_OFF and an APB reset keeps it. A lookup accepted at
+edge ``t`` takes IND_OFF as it stands after edge ``t+1``, and the model works out its early and
+final predictions under both values. While the sampled value is 1, a winner stored as type 3
+(an indirect or a far direct branch) gives a miss and hides the branches after it, and every
+other winner is predicted as usual.
+
+Unlike PRED_OFF, IND_OFF is written with lookups in flight. The edge ``W`` at which the write
+takes effect cannot be seen at the ports, so from the setup phase of a CTRL write to its
+``apb_pready`` the model lets every lookup that samples IND_OFF see either value. Such a window
+lasts 47 to 71 ``clk`` cycles in these runs. A lookup outside every window must show exactly
+the value it sampled.
+
+=====================  ===================================================================
+Check                  What it compares
+=====================  ===================================================================
+IND_OFF agreement      The early and the final prediction of every lookup, each matched to
+                       the IND_OFF values under which the model gives it. They must share a
+                       value, and outside a CTRL write's window it must be the sampled one.
+                       Inside the window the model then follows the value seen, so
+                       ``FINAL_HITS`` and the outputs check agree with it
+=====================  ===================================================================
+
+The outputs, expectations and APB checks stay as they are, with CTRL read as PRED_OFF in bit 0
+and IND_OFF in bit 1. The apb run writes CTRL with bit 1 at 0, so the eleven runs above pass
+on the frozen RTL and on the patched one alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it does
+   * - ``+test=ind_off +seed=11``, part 1
+     - Four packets of slot 6 mix near direct, far direct and indirect branches, and 13
+       lookups each pick one winner, or none, early from L0 and final from L0 and main. With
+       a lookup in every cycle, IND_OFF is set and cleared seven times (writes at every
+       ``paddr[1:0]``, one without ``apb_pstrb[0]`` that must change nothing, three back to
+       back), and CTRL is read after most writes. Lookups that sample clear of a write carry
+       their predictions as expectations at the ports, and inside a window most of them pick
+       an indirect-kind winner. Then PRED_OFF with and without IND_OFF, an indirect target
+       rewritten and a new packet trained while IND_OFF is 1, ``FINAL_HITS`` counted exactly
+       over 96 lookups, and every branch hitting again once IND_OFF is cleared
+   * - part 2
+     - IND_OFF set and lookups in every cycle, then a core reset alone in their midst, with a
+       lookup of an indirect branch held through it so that it is accepted at ``F0``. A CTRL
+       read and a CTRL write during the reset must fail. CTRL must read 0 afterwards, and the
+       same packets, trained again after the clear, all hit, indirect ones included
+   * - part 3
+     - IND_OFF set and lookups with expectations in every cycle, then an APB reset alone that
+       cuts a ``SLOT_SEL`` write short. The first access after it must read CTRL as 2, and
+       the indirect-kind winners keep missing through and after the reset. Last, IND_OFF is
+       cleared while the lookups stream, and indirect branches hit again
+
+Sign-off takes at most 12 runs of a bench, and the frozen bench has 11, so the three parts are
+one run. Each part starts from a core reset of its own, held until the core has left ready, as
+at power-up.
+
+The run takes under a second in Verilator. On the frozen RTL the ind_off run
+fails at its first expectations after IND_OFF is set, as it must. The agreement check was also
+seen to fail on an RTL change that gates the final prediction a second time with IND_OFF at
+edge ``t+4``. In the ind_off run the lookup accepted at edge 469 then shows an early hit and a
+final miss inside a CTRL write.
+
+Note that the exact edge ``W-1`` is not judged at the ports, because ``W`` itself is not seen
+there. A sample taken one or two edges off would still pass, as long as both predictions use
+it. A CTRL write that an APB reset cuts short may or may not take effect, so the testbench
+fails the run rather than guess IND_OFF, and no run makes one.
+
 Mutants that survive
 --------------------
 
