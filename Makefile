@@ -28,7 +28,15 @@ include tools/flat_timing.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_metal.mk
+include flow/spares.mk
 include tools/eco_equiv.mk
+include tools/ind_off.mk
+
+# IND_OFF in metal on both revisions
+.PHONY: eco-ind-off check-eco-metal-bad
+eco-ind-off: $(call eco_metal_outputs,$(ECO_METAL_BASE_DIR)) $(call eco_metal_outputs,$(ECO_METAL_ECO_DIR))
+check-eco-metal-bad: $(ECO_METAL_BAD_DIR)/refused.txt
 
 # Sign-off
 # Every level from the RTL to GDS, the ECO revision on the base and the hand-off views of both,
