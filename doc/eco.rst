@@ -158,7 +158,7 @@ Spares used
 ~~~~~~~~~~~
 
 ``eco/ind_off/metal.tcl`` maps each gate of the RTL patch onto a named spare and gives the
-reasoning and the existing nets it taps. It uses eleven spares in three clusters of the west
+reasoning and the existing nets it taps. It uses twelve spares in three clusters of the west
 region, and no base cell changes.
 
 ===================  =====================  ======================================================
@@ -170,8 +170,8 @@ CTRL write           apb1 nand1, nor0       ``write_done & held_strobe & held_in
                                             terms that synthesis shares among the registers
 next state           apb1 inv0, inv1,       ``write ? wdata[1] : ind_off & released``, one AOI22
                      nand0, aoi22
-CTRL read bit 1      s0 nor0, nand0, nand1  the answer register's access term gains
-                                            ``mask & held_index == 1 & ind_off``
+CTRL read bit 1      s0 nor0, nand0,        the answer register's access term gains
+                     inv0, nand1            ``mask & held_index == 1 & ind_off``
 ``result_hit`` gate  ind nor0               ``released & ~ind_off`` on the reset input of the AND
                                             that feeds ``result_hit``
 ===================  =====================  ======================================================

@@ -16,7 +16,7 @@
 #   net3396   the same reset, active high, buffered beside result_hit
 #   _07232_   ~(held_index == 1)
 #   net6305   held_write | access_error, the complement of the answer's read mask (a copy on M1 to M5)
-#   _07320_   the complement of read-data bit 1 under that mask, before its inverter _13058_
+#   _07321_   read-data bit 1 under that mask, from the inverter _13058_
 
 # Register
 # ind_off is spare_apb1_flop0, already on the ungated clock and in scan chain 0. Its QN net
@@ -64,12 +64,13 @@ eco_connect spare_apb1_flop0 D ind_off_next
 
 # Read-back in CTRL bit 1
 # The frozen read data has 0 in bit 1 for CTRL. The answer register takes
-#   next = (bit1 & access) | hold, with bit1 = _07321_ = NOT(_07320_) and hold = _07322_,
+#   next = (bit1 & access) | hold, with bit1 = _07321_ and hold = _07322_,
 # and bit1 feeds the hold term too, so bit1 itself must not change. The new term joins the
-# access term alone, on the AND-OR's A1 input, which arrives about 40 ps before its critical
-# input (B, through _07322_), so the two extra gates cost no slack:
-#   A1 = bit1 | (mask & held_index == 1 & ind_off) = NAND2(_07320_, NAND2(NOR2(~mask, ~CTRL), ind_off))
-# The s0 cluster stands between the read mux (_13057_, x 115 um) and the AND-OR (_13060_, x 69 um).
+# access term alone, on the AND-OR's A1 input (_13060_), which arrives about 50 ps before its
+# critical input B. The bit is taken from its inverter's strong output rather than from the mux
+# before it, whose extra load cost the critical path 20 ps in a trial:
+#   A1 = bit1 | (mask & held_index == 1 & ind_off) = NAND2(INV(bit1), NAND2(NOR2(~mask, ~CTRL), ind_off))
+# The s0 cluster stands between the inverter (_13058_, x 115 um) and the AND-OR (x 69 um).
 eco_net ind_off_read_select
 eco_connect spare_s0_nor0 A net6305
 eco_connect spare_s0_nor0 B _07232_
@@ -80,8 +81,12 @@ eco_connect spare_s0_nand0 A ind_off_read_select
 eco_connect spare_s0_nand0 B ind_off_q
 eco_connect spare_s0_nand0 Y ind_off_read_n
 
+eco_net ind_off_bit1_n
+eco_connect spare_s0_inv0 A _07321_
+eco_connect spare_s0_inv0 Y ind_off_bit1_n
+
 eco_net ind_off_read
-eco_connect spare_s0_nand1 A _07320_
+eco_connect spare_s0_nand1 A ind_off_bit1_n
 eco_connect spare_s0_nand1 B ind_off_read_n
 eco_connect spare_s0_nand1 Y ind_off_read
 eco_connect _13060_ A1 ind_off_read
