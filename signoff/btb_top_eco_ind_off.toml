@@ -1,0 +1,38 @@
+# Lowland-BTB top, I/O ECO revision with the IND_OFF ECO: CTRL bit 1 disables predictions from
+# the indirect table. It is built from the spare cells in metal only, so the revision's cells,
+# fill, pins, outline and clock tree stay as signed off, and the RTL and bench are the patched
+# copy.
+
+include = ["signoff/btb_top.limits.toml", "signoff/btb_top.common.toml"]
+design = "designs/btb_top_ind_off.json"
+name = "btb_top-eco-ind-off"
+
+[files]
+synth = "build/btb_top_ind_off/synth/netlist.v"
+def = "build/btb_top_eco_ind_off/eco/btb_top.def"
+gds = "build/btb_top_eco_ind_off/gds/btb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_top_eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_top_eco/shift.sdc"]
+
+[frozen]
+start = "build/btb_top_eco/eco/btb_top.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+# The changed nets are routed on M2 to M5, and nets that lose a pin are routed again, which
+# clears their old shapes up to M7. The masks above stay as they are.
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only change from spare cells: only connections, ties and the wires of the changed nets may differ"
+
+# CTRL writes bits 1 and 0, and SLOT_SEL bits 4 to 0, all under strobe 0. Other data bits and
+# strobes are not read.
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+         "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the writable fields are CTRL bits 1 and 0 and SLOT_SEL bits 4 to 0, all under strobe 0"
