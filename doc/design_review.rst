@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone before design work, by working
 concrete cases through it. Each row is a fault that a case showed, the fix that went into the
 design specification, and the test or run that covers it. Rows N1 to N3 come from a second
-reading of the plan and the requirements, in which nothing was run.
+reading of the plan and the requirements, in which nothing was run. Rows E1 to E5 are the cases
+worked through the spare plan and the IND_OFF ECO of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,46 @@ reading of the plan and the requirements, in which nothing was run.
      - The indirect entry holds the branch's real type in place of a valid bit (0 empty),
        which an indirect hit returns.
      - bench: far conditional branch in early and final predictions
+   * - E1
+     - A spare flop marked ``dont_touch`` stops the clock-tree builder, and one left out of the
+       stitch breaks the chain count that sign-off's scan check holds against every scan flop.
+     - serious
+     - Spare flops are scan flops of the design's own type, made before the stitch and the
+       tree, on the ungated clock, and are not ``dont_touch``. Only the logic spares and their
+       ties are.
+     - scan chain reports (spare flops in the chains), shift simulation of all 36 chains,
+       sign-off clocks at both levels
+   * - E2
+     - PRED_OFF reaches the early prediction at ``t+4`` and the final one at ``t+5``, so the
+       lookup accepted at ``W-4`` can show an early hit and a final miss; a second control bit
+       read the same way would do the same.
+     - minor
+     - The interface description gives both PRED_OFF edges. IND_OFF is read once, by the
+       indirect hit register at ``t+2``, which both predictions take.
+     - bench: IND_OFF agreement check in the ind_off run, seen to fail on a change that gates
+       the final prediction again at ``t+4``
+   * - E3
+     - A gate placed in the layout at another stage than the RTL patch's gives a netlist that
+       matches at the ports but not register by register, which equivalence refuses.
+     - serious
+     - The metal patch puts each gate into the same register's next state as the RTL patch
+       (``u_apb.ind_off``, ``u_apb.answer_data[1]``, ``u_indirect.result_hit``).
+     - sign-off equiv and rtl of both IND_OFF configurations
+   * - E4
+     - Routing a few changed nets on the routed top moves neighbouring wires and clock trunks,
+       on a revision with +18.5 ps of setup that no sizing may win back; and a tap on a weak
+       cell slows the path it sits on.
+     - serious
+     - The changed nets are routed in a scratch session with every other net held as special
+       wiring and spliced into the DEF. A first mapping tapped the read mux's AO32 output and
+       missed by 1.4 ps at sign-off, so the tap moved to the inverter after it.
+     - splice report (every other net byte-identical), sign-off frozen, slack and timing of
+       both IND_OFF configurations
+   * - E5
+     - With the design description in the shared include, the IND_OFF configurations would
+       sign off the frozen RTL and bench, not the patched ones.
+     - serious
+     - Each top configuration sets its own ``design``; the IND_OFF ones name the patched copy.
+     - sign-off design and bench of the IND_OFF configurations, whose ind_off run fails on
+       the frozen RTL
+
