@@ -2,14 +2,22 @@
 
 # Revisions
 # Each revision names its routed top (the DEF lies beside the database), the top's GDS and its
-# folder of mode SDC files. Every revision holds the same routed bank.
-HANDOFF_REVISIONS := base eco
+# folder of mode SDC files. Every revision holds the same routed bank. Release 1.1 ships both
+# revisions with the IND_OFF ECO; the base and the I/O ECO revision without it are named for
+# the checks on bad inputs and for a hand-off of release 1.0's kind.
+HANDOFF_REVISIONS := ind_off eco_ind_off
 HANDOFF_ODB_base := $(BUILD)/btb_top/route/btb_top.odb
 HANDOFF_GDS_base := $(BUILD)/btb_top/gds/btb_top.gds
 HANDOFF_SDC_DIR_base := constraints/btb_top
 HANDOFF_ODB_eco := $(BUILD)/btb_top_eco/eco/btb_top.odb
 HANDOFF_GDS_eco := $(BUILD)/btb_top_eco/gds/btb_top.gds
 HANDOFF_SDC_DIR_eco := constraints/btb_top_eco
+HANDOFF_ODB_ind_off := $(BUILD)/btb_top_ind_off/eco/btb_top.odb
+HANDOFF_GDS_ind_off := $(BUILD)/btb_top_ind_off/gds/btb_top.gds
+HANDOFF_SDC_DIR_ind_off := constraints/btb_top
+HANDOFF_ODB_eco_ind_off := $(BUILD)/btb_top_eco_ind_off/eco/btb_top.odb
+HANDOFF_GDS_eco_ind_off := $(BUILD)/btb_top_eco_ind_off/gds/btb_top.gds
+HANDOFF_SDC_DIR_eco_ind_off := constraints/btb_top_eco
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
