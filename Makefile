@@ -33,25 +33,28 @@ include flow/spares.mk
 include tools/eco_equiv.mk
 include tools/ind_off.mk
 
-# IND_OFF in metal on both revisions
-.PHONY: eco-ind-off check-eco-metal-bad
+# IND_OFF in metal on both revisions, with the flow's slack of each result
+.PHONY: eco-ind-off check-eco-metal-bad check-slack-ind-off
 eco-ind-off: $(call eco_metal_outputs,$(ECO_METAL_BASE_DIR)) $(call eco_metal_outputs,$(ECO_METAL_ECO_DIR))
 check-eco-metal-bad: $(ECO_METAL_BAD_DIR)/refused.txt
+check-slack-ind-off: $(ECO_METAL_BASE_DIR)/eco/btb_top.odb $(ECO_METAL_ECO_DIR)/eco/btb_top.odb
+	@$(TCLSH) scripts/check_slack.tcl signoff/pending $(ECO_METAL_BASE_DIR)/eco/summary.txt $(ECO_METAL_ECO_DIR)/eco/summary.txt
 
 # Sign-off
-# Every level from the RTL to GDS, the ECO revision on the base and the hand-off views of both,
-# with the base's routed netlist against which the ECO is proved, then the sign-off command for
-# each configuration (the bank first, since the top's run needs
-# its pass) and the project's own checks. Each step runs even when one before it failed, and the
-# target fails at the end if any did.
+# Every level from the RTL to GDS, the I/O ECO revision on the base, IND_OFF in metal on both,
+# the patched copy of the RTL and its synthesis, and the hand-off views of the two shipping
+# results, then the sign-off command for each configuration (the bank first, since the top's
+# runs need its pass) and the project's own checks. Each step runs even when one before it
+# failed, and the target fails at the end if any did.
 SIGNOFF := signoff
-SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco
+SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco btb_top_ind_off btb_top_eco_ind_off
 SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing \
-	check-eco-share check-floorplan-eco check-slack-eco equiv-eco
+	check-spares check-eco-share check-floorplan-eco check-slack-eco equiv-eco flat-timing-eco \
+	sim-ind-off equiv-btb_top_ind_off check-slack-ind-off
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 .PHONY: signoff
-signoff: route eco handoff netlist-btb_top
+signoff: route eco eco-ind-off handoff netlist-btb_top synth-btb_top_ind_off
 	@mkdir -p $(dir $(SIGNOFF_LOG)) && : > $(SIGNOFF_LOG)
 	@for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS); \
