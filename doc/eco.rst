@@ -166,7 +166,7 @@ RTL                  Spares                 Function
 ===================  =====================  ======================================================
 ``u_apb.ind_off``    apb1 flop0             the register, already on the ungated clock and in a
                                             chain
-CTRL write           apb1 nand1, nor0       ``write_done & held_strobe & held_index == 1``, from
+CTRL write           apb1 nand1, s0 nor1    ``write_done & held_strobe & held_index == 1``, from
                                             terms that synthesis shares among the registers
 next state           apb1 inv0, inv1,       ``write ? wdata[1] : ind_off & released``, one AOI22
                      nand0, aoi22

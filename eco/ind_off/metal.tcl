@@ -36,10 +36,13 @@ eco_connect spare_apb1_nand1 A _05776_
 eco_connect spare_apb1_nand1 B _07987_
 eco_connect spare_apb1_nand1 Y ind_off_strobe_n
 
+# ~(held_index == 1) comes from a NAND2 on the path that decodes the index for pred_off, so its
+# new loads stand in the s0 cluster, 15 um from it. Taken to apb1 as well, 40 um further, the
+# extra wire cost that path 25 ps in a trial.
 eco_net ind_off_write
-eco_connect spare_apb1_nor0 A ind_off_strobe_n
-eco_connect spare_apb1_nor0 B _07232_
-eco_connect spare_apb1_nor0 Y ind_off_write
+eco_connect spare_s0_nor1 A ind_off_strobe_n
+eco_connect spare_s0_nor1 B _07232_
+eco_connect spare_s0_nor1 Y ind_off_write
 
 eco_net ind_off_write_n
 eco_connect spare_apb1_inv0 A ind_off_write
