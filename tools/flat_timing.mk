@@ -46,6 +46,8 @@ endef
 
 $(eval $(call flat_rules,flat-timing,$(BUILD)/flat,$(BUILD)/btb_top/route/btb_top,$(BUILD)/btb_top/netlist/btb_top.v,constraints/btb_top))
 $(eval $(call flat_rules,flat-timing-eco,$(BUILD)/flat_eco,$(BUILD)/btb_top_eco/eco/btb_top,$(BUILD)/btb_top_eco/netlist/btb_top.v,constraints/btb_top_eco))
+$(eval $(call flat_rules,flat-timing-ind-off,$(BUILD)/flat_ind_off,$(BUILD)/btb_top_ind_off/eco/btb_top,$(BUILD)/btb_top_ind_off/netlist/btb_top.v,constraints/btb_top))
+$(eval $(call flat_rules,flat-timing-eco-ind-off,$(BUILD)/flat_eco_ind_off,$(BUILD)/btb_top_eco_ind_off/eco/btb_top,$(BUILD)/btb_top_eco_ind_off/netlist/btb_top.v,constraints/btb_top_eco))
 
 # A summary with an unlisted setup miss, a listed hold that is met, a missing figure and
 # unannotated drivers must fail, each fault by name.
