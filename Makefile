@@ -50,7 +50,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco btb_top_ind_off btb_top_eco_ind_off
 SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing \
 	check-spares check-eco-share check-floorplan-eco check-slack-eco equiv-eco flat-timing-eco \
-	sim-ind-off equiv-btb_top_ind_off check-slack-ind-off
+	flat-timing-ind-off flat-timing-eco-ind-off sim-ind-off equiv-btb_top_ind_off check-slack-ind-off
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 .PHONY: signoff
