@@ -10,9 +10,11 @@ Views
 -----
 
 ``make handoff`` writes the views of the block into ``build/handoff/REVISION/``, one folder
-for each revision, ``base`` and ``eco`` (see Revisions below). It runs ``make route`` and
-``make eco`` first and takes about 70 s a revision once they are built. The bank's views come along, as the top was built with them,
-though the core needs only the top's.
+for each shipping result of release 1.1, ``ind_off`` (the base with IND_OFF) and
+``eco_ind_off`` (the I/O ECO revision with IND_OFF); see Revisions below. It runs ``make
+route``, ``make eco`` and ``make eco-ind-off`` first and takes about 70 s a revision once they
+are built. The bank's views come along, as the top was built with them, though the core needs
+only the top's.
 
 =========================  ===============================================================
 File                       Contents
@@ -56,22 +58,27 @@ database, its GDS and its folder of mode files.
 
 ``make handoff`` ends with a check of each revision (``scripts/check_handoff.tcl``, run in
 OpenSTA), and ``make check-handoff-bad`` shows the check failing on views with thirteen known
-faults. Both revisions passed at commit e943ac8, with these results at the top:
+faults. Both shipping results passed in a CI run at commit 39f5e71, with these results at the
+top:
 
 =============  ==========================================================================
 View           Result
 =============  ==========================================================================
 LEF            906.768 x 144.180 um, the die of the routed DEF, with all 476 pins. Every
                signal pin lies on an edge and clear of the obstructions.
-Liberty        All three load in OpenSTA. Base: the worst clock-to-output is 1400, 1024 and
-               874 ps at SS, TT and FF, the worst setup 417, 288 and 206 ps, and the worst
-               hold 405 ps at SS and 297 ps at FF. ECO: clock-to-output 1403, 1061 and 971 ps,
-               setup 417, 288 and 206 ps, hold 390 and 295 ps.
+Liberty        All three load in OpenSTA. Base with IND_OFF: the worst clock-to-output is
+               1381, 995 and 828 ps at SS, TT and FF, the worst setup 359, 254 and 185 ps,
+               and the worst hold 429 ps at SS and 306 ps at FF. I/O ECO revision with
+               IND_OFF: clock-to-output 1382, 1062 and 966 ps, setup 359, 253 and 184 ps,
+               hold 394 and 292 ps.
 Plain SDC      Read back in a session of its own, each mode of each revision gives the same
                ``check_setup`` report and the same figures as its mode file.
 GDS            One top cell. ``btb_bank`` is placed four times and equals the bank's own
                GDS cell by cell.
 =============  ==========================================================================
+
+Release 1.0's views were of the base and the I/O ECO revision without IND_OFF; ``make
+handoff`` at its commit writes them.
 
 The worst values are the largest table entries over all pins. The bank passed the same
 checks (203.040 x 113.940 um, 256 pins). The top's ``check_setup`` report names the two reset
@@ -86,7 +93,8 @@ Revisions
 
 Two revisions of the block ship, and the ECO revision awaits the fetch-unit owner's approval
 of the core's next floorplan. Both hold the same banks, and the ECO revision's netlist is
-proved equivalent to the base's. What differs:
+proved equivalent to the base's. In release 1.1 both carry the IND_OFF change (CTRL bit 1,
+interface description, Registers), built in metal on each from its spares. What differs:
 
 ==============================  ==========================  ==========================
 Item                            ``base``                    ``eco``
@@ -98,10 +106,11 @@ Item                            ``base``                    ``eco``
 Pin order                       ``pins/btb_top_base.pins``  ``pins/btb_top_eco.pins``
 Mode files                      ``constraints/btb_top/``    ``constraints/btb_top_eco/``
 Sign-off configuration          ``signoff/btb_top.toml``    ``signoff/btb_top_eco.toml``
+With IND_OFF                    ``btb_top_ind_off.toml``    ``btb_top_eco_ind_off.toml``
 ==============================  ==========================  ==========================
 
-The ECO revision is built by ``make eco`` on the base's routed top, as the I/O ECO revision
-document describes. The update bus keeps its 380 ps budget in both.
+The ECO revision is built by ``make eco`` on the base's routed top, and IND_OFF by ``make
+eco-ind-off`` on each, as the ECO document describes. The update bus keeps its 380 ps budget in both.
 
 Clocks and resets
 -----------------

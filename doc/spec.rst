@@ -243,23 +243,25 @@ accepted, and only the hit rate moves with it. The bank is built with 112, the t
 range, and the cell counts that chose it are recorded in the run records (runs/).
 
 The plan estimated about 67,000 cells per partition and 25,000 at the top, about 293,000 as
-placed. The routed layouts hold fewer, with taps, fill and macros counted apart, as sign-off's
-``placed_cells`` counts them:
+placed. The routed layouts of release 1.1 hold fewer, with taps, fill and macros counted apart,
+as sign-off's ``placed_cells`` counts them. The spares count among them:
 
-=========  ===========  ============  ==========
-Level      Planned      Placed        Taps
-=========  ===========  ============  ==========
-btb_bank   67,000       51,924        3,020
-btb_top    25,000       21,565        3,774
-Block      293,000      229,261       15,854
-=========  ===========  ============  ==========
+=========  ===========  ============  ==============  ==========
+Level      Planned      Placed        Without spares  Taps
+=========  ===========  ============  ==============  ==========
+btb_bank   67,000       51,066        50,796          3,020
+btb_top    25,000       22,195        21,737          3,774
+Block      293,000      226,459       224,921         15,854
+=========  ===========  ============  ==============  ==========
 
-The bank's cell area came out as planned (9,415 um2 against 9,400), but the estimate took an
+Release 1.0, without spares, placed 51,924 cells in the bank and 21,565 at the top.
+
+The bank's cell area came out as planned (9,313 um2 against 9,400), but the estimate took an
 average cell of 0.14 um2. A quarter of the bank's cells are scan flops of about 0.29 um2
-(12,660, of which 11,486 hold the L0's 112 entries), so the average cell is 0.18 um2 and the
-count is lower. At the top, synthesis gives 8,809 cells, 3,123 of them flops (the update queue
-holds 1,083). Repair and the clock tree bring it to 21,565, mostly with repeaters on the
-strip's long wires. Neither level is padded or cut to meet the estimate.
+(12,690 with the spares, of which 11,486 hold the L0's 112 entries), so the average cell is
+0.18 um2 and the count is lower. At the top, synthesis gives 8,809 cells, 3,123 of them flops
+(the update queue holds 1,083). Repair and the clock tree bring it to 21,737, mostly with
+repeaters on the strip's long wires. Neither level is padded or cut to meet the estimate.
 
 Floorplan
 ---------
@@ -279,7 +281,7 @@ the north side and the decode and branch unit on the south. So the banks stand i
 * Pins of the top: fetch and prediction on the north edge; update bus and slot port on the
   south edge, west third; APB, scan, clocks and resets on the west edge. Each revision's pin
   order is a file in pins/, which the floorplan reads. The ECO revision moves the update bus
-  to the east third (I/O ECO revision).
+  to the east third (ECOs, I/O ECO revision).
 * Layers: banks M1 to M6 with supply pins on M6; top signals M1 to M7 (only M7 over a
   bank), M8 and M9 for power with supply pins on M9. Static IR drop is shared as 1.0% in the
   bank and 1.0% at the top, with 3.5 mW per SRAM at full read rate.

@@ -4,7 +4,7 @@
 The ECO revision moves the 121 update pins to the east third of the south edge and takes the
 revision's budgets (fetch request in at 424 ps, prediction out at 407 ps), as a stage on the
 base's routed top (``make eco``, ``flow/eco.tcl``). The plan and the stage are described in the
-I/O ECO revision document. Flow figures are at SS with 5% OCV and 25 ps setup uncertainty;
+ECO document (ECOs, I/O ECO revision). Flow figures are at SS with 5% OCV and 25 ps setup uncertainty;
 paths through the SRAM rest on its typical-only view, so they are estimates.
 
 First trials on the signed-off base
