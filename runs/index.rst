@@ -263,6 +263,46 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 0
      - 3,018
+   * - :doc:`011-release-1.1`
+     - f81bcd0
+     - btb_bank
+     - whole sign-off, record
+     - 33.9
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 9,313
+   * - :doc:`011-release-1.1`
+     - f81bcd0
+     - btb_top
+     - whole sign-off, record
+     - 18.5
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 3,022
+   * - :doc:`011-release-1.1`
+     - f81bcd0
+     - btb_top, I/O ECO revision
+     - whole sign-off, record
+     - 31.9
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 3,082
+   * - :doc:`011-release-1.1`
+     - f925ebe
+     - btb_top with IND_OFF
+     - sign-off slack
+     - 16.8
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 3,022
 
 .. toctree::
    :hidden:
@@ -277,3 +317,4 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    008-whole-signoff
    009-closure
    010-io-eco
+   011-release-1.1
