@@ -181,3 +181,41 @@ term joins only the access term, on the AND-OR's A1 input, which arrives before 
 input. And the base's own CTRL write strobe runs on M6 and M7, so the write is made again from
 its terms, which the change reaches on lower layers. The flop is an SDFH with
 only QN, so the register is read inverted, as every flop of the design is.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make eco-ind-off`` runs the stage of ``flow/eco_metal.mk`` on each revision's routed top:
+
+1. An edit session loads the routed database, sources ``eco/ind_off/metal.tcl`` and refuses
+   the result if any cell was added, removed, moved or resized, fill and taps included. Spares
+   and their tie nets are ``dont_touch``, so the mark is lifted for each change of connection
+   and set again. The wires of every net whose pins changed are destroyed.
+2. A scratch session reads that DEF, makes every other net special with its wiring as special
+   wiring, and routes the touched nets alone, on M2 to M5. The router moves neighbouring wires
+   and clock trunks when it may, so nothing else is left for it to move.
+3. The touched nets' wiring is spliced into the patched DEF, and every other line stays byte
+   for byte. The splice compares the result with the start and lists the layers that changed.
+4. The DEF is read back for the database, the netlist, the GDS and the picture, with design
+   rules and antennas checked around each touched net and timing on extracted wires.
+
+``make check-eco-metal-bad`` gives the edit session a patch that moves one cell and resizes
+another, which it must refuse.
+
+Checks
+~~~~~~
+
+``signoff/btb_top_ind_off.toml`` and ``signoff/btb_top_eco_ind_off.toml`` sign off the two
+results. Each has the same limits, the patched copy as its design, the patched RTL's
+synthesized netlist as ``files.synth``, and a ``[frozen]`` table against the routed DEF before
+the change that keeps the base layers, the pins, the outline and the clock tree, and the masks
+V7, M8, V8, M9 and V9. The masks M1 to M7 and V1 to V6 change: the new nets stay on M2 to M5,
+but one net that lost a pin (read bit 1, ``_07321_``) had run on M6 and M7.
+
+Results
+~~~~~~~
+
+Both results reached SIGNOFF PASS with 30 checks and ``--record`` at commit f925ebe (run record
+"Release 1.1, spares and IND_OFF in metal"): 0 cells added, moved, removed or resized, 23 nets
+rerouted, setup +16.8 ps at SS on the base (+18.5 ps without IND_OFF) and +30.5 ps on the I/O
+ECO revision (+31.9 ps), hold +9.2 and +9.3 ps at FF.
