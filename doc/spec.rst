@@ -85,15 +85,15 @@ fetch registers) carries one operation to the banks; in the bank it reaches the 
 edge later than at the indirect table:
 
 =========  =====================  =========================  =============================
-Op         Bank SRAM (slot ``e``)  Indirect SRAM             Other effects
+Op         Bank SRAM, slot ``e``  Indirect SRAM              Other effects
 =========  =====================  =========================  =============================
 CLEAR      write 0 at ``e+2``      write 0 at ``e+1``         none
 UREAD      read at ``e+2``         read at ``e+1``            L0 search in the cycle after
-                                                             ``e+1``; merged row and victim
-                                                             registered at ``e+3``
+                                                              ``e+1``; merged row and victim
+                                                              registered at ``e+3``
 UWRITE     write at ``e+2``        write at ``e+1``           L0 rewrite at ``e+2``
 SREAD      read at ``e+2``         read at ``e+1``            cleaned row registered at
-                                                             ``e+3``
+                                                              ``e+3``
 SWRITE     write at ``e+2``        write at ``e+1``           none
 =========  =====================  =========================  =============================
 
@@ -374,7 +374,7 @@ Path                                   Estimate (ps)                            
 =====================================  =========================================  =======
 fetch pin to edge ``t``                340 outside, 40 wire, 55                   435
 cycle 1, hub to farthest bank input    80, generation mux 70, 300 um 170, 55      375
-cycle 1, hub to indirect SRAM          80, hash 80, 440 um 240, SRAM setup 40, 25  465
+cycle 1, hub to indirect SRAM          80, hash 80, 440 um 240, setup 40, 25       465
 cycle 2, L0 at 96 entries              80, fan-out 100, compare 110, position     675
                                        and priority 120, select 150, wire 60, 55
 cycle 3, SRAM, compare and merge       240 (218 plus 10%), 40, 120, 110, 55, 55   620

@@ -94,7 +94,7 @@ Level      Seed    Windows   New          Judged         Stock-rule
 btb_bank   2       51        36           0              31,020
 btb_bank   3       51        27           0              28,256
 btb_top    2       273       141          0              286,371
-btb_top    3       273     106        0              286,599
+btb_top    3       273       106          0              286,599
 =========  ======  ========  ===========  =============  ==============
 
 "New" counts the windows that no earlier draw of that level had covered, the default draw

@@ -67,8 +67,8 @@ Pins
 Revision           Update pins (121)                            Receive registers
 =================  ===========================================  ==================================
 Base               60.8 to 69.4 um (west of bank 0) and 273.1   in the strip above them, mostly
-                   to 281.1 um (channel between banks 0 and 1),  290 to 320 um
-                   on M5 and M7
+                   to 281.1 um (channel between banks 0 and     290 to 320 um
+                   1), on M5 and M7
 ECO                604.6 to 639.7 um over bank 2, on M7, every  the same registers, on their base
                    third track between the strap pairs          leaf clock buffers
 =================  ===========================================  ==================================
