@@ -179,6 +179,26 @@ bench (12 runs) passes in both configurations, with 100% of lines and branches c
 of 30 drawn mutants caught (20 of 20 in the control draw); the survivor is release 1.0's
 ``~update_remove`` in bank 2.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` ran from a clean clone of commit d718c4b,
+beside a CI run for its first 45 minutes, and exited 0 after 8,480 s. Its routed DEFs were the
+same bytes as the working runs' (2b237d2b, 93b8d44f, 66a73824, 278c87e5, b76bc900):
+
+::
+
+    SIGNOFF PASS btb_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-ind-off: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-eco-ind-off: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+and every project check exited 0: floorplan, routing, slack, scan shift, four-state reset, flat
+timing of all four top layouts, spares, the I/O ECO's share, pins, slack and equivalence, the
+patched copy's twelve runs and its proof, and the IND_OFF results' slack. The lock check had no
+locked folder in the clone; it passed in the project's checkout in every ``--record`` run.
+
 Not run or not checked
 ----------------------
 

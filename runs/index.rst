@@ -303,6 +303,16 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 0
      - 3,022
+   * - :doc:`011-release-1.1`
+     - d718c4b
+     - all five configurations
+     - make signoff, release, clean clone
+     - 16.8 (top, IND_OFF)
+     - 0
+     - 8.2 (bank)
+     - 0
+     - 0
+     - -
 
 .. toctree::
    :hidden:
