@@ -1,7 +1,9 @@
 # Lowland-BTB bank, functional timing (ps, fF)
 
-# Port budgets of the partition, shared with the top's wires to it
+# Clock period and port budgets of the partition, shared with the top's wires to it. A grade or
+# variant sets any of these before it reads this file.
 foreach {name value} {
+    core_period_ps   847
     request_input_ps 400
     result_output_ps 450
     test_input_ps    550
@@ -11,7 +13,7 @@ foreach {name value} {
 }
 
 # Clock
-create_clock -name clk -period 847 [get_ports clk]
+create_clock -name clk -period $::core_period_ps [get_ports clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,7 +1,8 @@
 # Lowland-BTB top, functional timing (ps, fF)
 
-# Port budgets. A variant sets any of these before it reads this file.
+# Clock period and port budgets. A grade or variant sets any of these before it reads this file.
 foreach {name value} {
+    core_period_ps  847
     fetch_input_ps  340
     fetch_output_ps 340
     pred_output_ps  340
@@ -14,7 +15,7 @@ foreach {name value} {
 }
 
 # Clocks
-create_clock -name clk -period 847 [get_ports clk]
+create_clock -name clk -period $::core_period_ps [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -86,7 +87,7 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # Resets
 # rst_n and apb_rst_n are asynchronous at the pins and feed only reset synchronizers. We bound
 # their wires to one clk period and drop hold, which a synchronizer does not need.
-set_max_delay 847 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB handshake
@@ -94,7 +95,7 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # the request passes a two-flop synchronizer into clk, and the held answer stays still while the
 # acknowledge passes back, so these paths need only a bound of one clk period on their wires and
 # no hold check.
-set_max_delay 847 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

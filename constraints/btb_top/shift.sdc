@@ -1,5 +1,8 @@
 # Lowland-BTB top, scan shift mode (ps, fF)
 
+# The core clock's period bounds the reset and crossing wires, as in functional mode.
+if {![info exists ::core_period_ps]} { set ::core_period_ps 847 }
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
@@ -45,14 +48,14 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 # Resets
 # rst_n and apb_rst_n are asynchronous at the pins and feed only reset synchronizers. We bound
 # their wires as in functional mode and drop hold, which a synchronizer does not need.
-set_max_delay 847 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB handshake
 # Every path between the two clocks belongs to the handshake, whose held fields stay still while
 # its request or acknowledge passes a two-flop synchronizer. The bound is kept from functional
 # mode.
-set_max_delay 847 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
