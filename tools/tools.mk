@@ -38,14 +38,18 @@ SYNTH_BLACKBOX_btb_top := btb_bank
 
 # $(call synth_level,NAME)
 # NAME is a level, or a copy of one with changed RTL, whose SYNTH_TOP_NAME gives the level.
+# A level of another speed grade reads its constraints from SYNTH_SDC_DIR_NAME. An SDC may read
+# only below its own folder and DESIGN_HOME, so that is the project's root, where a grade's
+# files read the design's own.
 synth_top = $(or $(SYNTH_TOP_$(1)),$(1))
+synth_sdc_dir = $(or $(SYNTH_SDC_DIR_$(1)),constraints/$(call synth_top,$(1)))
 define synth_level
-$(call stamp_rule,$(BUILD)/$(1)/synth/inputs.sha,$(SYNTH_RTL_$(1)) $(wildcard constraints/$(call synth_top,$(1))/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk)
+$(call stamp_rule,$(BUILD)/$(1)/synth/inputs.sha,$(SYNTH_RTL_$(1)) $(sort $(wildcard $(call synth_sdc_dir,$(1))/*.sdc constraints/$(call synth_top,$(1))/*.sdc)) $(SYNTH_SCRIPT) tools/tools.mk)
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	@mkdir -p $$(@D)
 	@echo "$(1): synthesis"
-	@$(SYNTH) $(SYNTH_SCRIPT) -top $(call synth_top,$(1)) -out $$(@D) -threads $(THREADS) -sdc constraints/$(call synth_top,$(1))/func.sdc \
+	@DESIGN_HOME=$(CURDIR) $(SYNTH) $(SYNTH_SCRIPT) -top $(call synth_top,$(1)) -out $$(@D) -threads $(THREADS) -sdc $(call synth_sdc_dir,$(1))/func.sdc \
 		-blackbox "$(SYNTH_BLACKBOX_$(call synth_top,$(1)))" -lib "$(LIBERTY_SLOW)" -rtl "$(SYNTH_RTL_$(1))" \
 		> $$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/cells.txt
