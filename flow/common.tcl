@@ -302,3 +302,7 @@ source [file join [file dirname [info script]] $::env(DESIGN_NAME).tcl]
 if {[info exists ::env(REVISION)] && $::env(REVISION) ni {"" base}} {
     source [file join [file dirname [info script]] $::env(DESIGN_NAME)_$::env(REVISION).tcl]
 }
+# A speed grade other than the first changes some settings of each level.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

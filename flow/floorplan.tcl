@@ -60,6 +60,8 @@ if {[llength $banks]} {
     set channel [snap $top_channel $pin_grid]
     set die_width [expr {$west_region + [llength $banks] * $bank_width + ([llength $banks] - 1) * $channel}]
     set die_height [snap [expr {$bank_height + $top_strip}] [expr {2 * $row_height}]]
+} elseif {[info exists die_outline]} {
+    lassign $die_outline die_width die_height
 } else {
     set cell_area 0.0
     foreach inst [$block getInsts] {

@@ -7,9 +7,15 @@ NETLIST_btb_bank ?= $(BUILD)/btb_bank/synth/netlist.v
 NETLIST_btb_top ?= $(BUILD)/btb_top/synth/netlist.v
 SDC_btb_bank ?= constraints/btb_bank/flow.sdc
 SDC_btb_top ?= constraints/btb_top/flow.sdc
-# The flow SDC sources its neighbours, so all of them count as inputs.
+# A level of another speed grade is built from the same design and stage scripts, into a folder
+# of its own: DESIGN_LEVEL names the design, and LEVEL_ENV_LEVEL and LEVEL_FILES_LEVEL the grade's
+# setting and the file that holds its settings.
+design_of = $(or $(DESIGN_$(1)),$(1))
+level_settings = flow/common.tcl flow/$(call design_of,$(1)).tcl $(LEVEL_FILES_$(1))
+
+# The flow SDC sources its neighbours and the design's own, so all of them count as inputs.
 NETLIST_STAGE ?= route
-sdc_inputs = $(wildcard $(dir $(SDC_$(1)))*.sdc)
+sdc_inputs = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc constraints/$(call design_of,$(1))/*.sdc))
 
 # The top places the banks from the routed bank's abstract.
 ABSTRACT_DIR := $(BUILD)/btb_bank/abstract
@@ -26,7 +32,7 @@ define pnr_run
 @mkdir -p $(dir $(4)) $(dir $(call pnr_log,$(1),$(6),$(2),$(5)))
 @echo "$(call pnr_label,$(1),$(6),$(2),$(5))"
 @start=$$(date +%s); \
-CORNER=$(or $(5),slow) DESIGN_NAME=$(1) VERILOG_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
+CORNER=$(or $(5),slow) DESIGN_NAME=$(call design_of,$(1)) $(LEVEL_ENV_$(1)) VERILOG_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
 ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" ADDITIONAL_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_REPORTS="$(BLOCK_REPORTS_$(1))" REPORTS_DIR=$(dir $(4)) $(7) \
 $(PNR) -threads $(THREADS) -exit $(2) > $(call pnr_log,$(1),$(6),$(2),$(5)) 2>&1 \
 || { tail -n 20 $(call pnr_log,$(1),$(6),$(2),$(5)); rm -f $@ $(4) $(basename $(4)).def; exit 1; }; \
@@ -36,7 +42,7 @@ endef
 # $(call stage_rule,LEVEL,STAGE,PREVIOUS_STAGE,OTHER_INPUTS)
 # A stage reads the previous stage's database and writes its own, with a DEF beside it.
 define stage_rule
-$(call stamp_rule,$(BUILD)/$(1)/stamps/$(2),flow/common.tcl flow/$(1).tcl flow/$(2).tcl $(call sdc_inputs,$(1)) $(4) $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def))
+$(call stamp_rule,$(BUILD)/$(1)/stamps/$(2),$(call level_settings,$(1)) flow/$(2).tcl $(call sdc_inputs,$(1)) $(4) $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def))
 $(BUILD)/$(1)/stamps/$(2): $(SDC_$(1)) $(4) $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def)
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/stamps/$(2)
 	$$(call pnr_run,$(1),flow/$(2).tcl,$(if $(3),$(BUILD)/$(1)/$(3)/$(1).odb),$$@)
@@ -45,28 +51,29 @@ $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb ;
 $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
 endef
 
-# The floorplan reads the pin-order file that the level's settings name, if any.
-pin_order_file = $(shell sed -n 's/^set pin_order  *//p' flow/$(1).tcl)
+# The floorplan reads the pin-order file that the level's settings name, if any, so every such
+# file counts as its input.
+pin_order_files := $(wildcard pins/*.pins)
 
 # Stages
 # Clock tree and routing join this chain after placement.
 define level_rules
-$(call stage_rule,$(1),floorplan,,$(NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(call pin_order_file,$(1)))
+$(call stage_rule,$(1),floorplan,,$(NETLIST_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(pin_order_files))
 $(call stage_rule,$(1),scan,floorplan,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
 $(call stage_rule,$(1),pdn,scan,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
 $(call stage_rule,$(1),place,pdn,$(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
 
 # Timing report and picture of the placed level
-$(call stamp_rule,$(BUILD)/$(1)/stamps/report,flow/common.tcl flow/$(1).tcl flow/report.tcl $(call sdc_inputs,$(1)) $(BUILD)/$(1)/place/$(1).def $(BLOCK_REPORTS_$(1)))
+$(call stamp_rule,$(BUILD)/$(1)/stamps/report,$(call level_settings,$(1)) flow/report.tcl $(call sdc_inputs,$(1)) $(BUILD)/$(1)/place/$(1).def $(BLOCK_REPORTS_$(1)))
 $(BUILD)/$(1)/stamps/report: $(BUILD)/$(1)/place/$(1).def $(BLOCK_REPORTS_$(1))
 $(BUILD)/$(1)/report/timing.rpt: $(BUILD)/$(1)/stamps/report
 	$$(call pnr_run,$(1),flow/report.tcl,$(BUILD)/$(1)/place/$(1).odb,$(BUILD)/$(1)/report/$(1).odb)
 
-$(call stamp_rule,$(BUILD)/$(1)/stamps/picture,flow/common.tcl flow/$(1).tcl flow/picture.tcl $(BUILD)/$(1)/place/$(1).def)
+$(call stamp_rule,$(BUILD)/$(1)/stamps/picture,$(call level_settings,$(1)) flow/picture.tcl $(BUILD)/$(1)/place/$(1).def)
 $(BUILD)/$(1)/stamps/picture: $(BUILD)/$(1)/place/$(1).def
 $(BUILD)/$(1)/report/$(1).png: $(BUILD)/$(1)/stamps/picture
 	@mkdir -p $$(dir $$@)
-	@DESIGN_NAME=$(1) DEF_FILE=$(BUILD)/$(1)/place/$(1).def IMAGE_FILE=$$@ ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" \
+	@DESIGN_NAME=$(call design_of,$(1)) $(LEVEL_ENV_$(1)) DEF_FILE=$(BUILD)/$(1)/place/$(1).def IMAGE_FILE=$$@ ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	> $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
@@ -88,24 +95,31 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Bank abstract for the top
 # The top reads the routed bank's views. Each corner's view is written in a session of its own,
 # from an SDC without driving cells.
-$(eval $(call stamp_rule,$(BUILD)/btb_bank/stamps/abstract,flow/common.tcl flow/btb_bank.tcl flow/abstract.tcl $(call sdc_inputs,btb_bank) $(BUILD)/btb_bank/route/btb_bank.def))
-$(BUILD)/btb_bank/stamps/abstract: $(BUILD)/btb_bank/route/btb_bank.def
-$(BLOCK_LEFS_btb_top): $(BUILD)/btb_bank/stamps/abstract
-	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/route/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,slow)
-$(BLOCK_LIBS_btb_top): $(BLOCK_LEFS_btb_top) ;
-$(ABSTRACT_DIR)/btb_bank_typical.lib: $(BUILD)/btb_bank/stamps/abstract
-	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/route/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,typical)
-$(ABSTRACT_DIR)/btb_bank_fast.lib: $(BUILD)/btb_bank/stamps/abstract
-	$(call pnr_run,btb_bank,flow/abstract.tcl,$(BUILD)/btb_bank/route/btb_bank.odb,$(ABSTRACT_DIR)/btb_bank.odb,fast)
+# $(call abstract_rules,BANK_LEVEL,TOP_LEVEL)
+define abstract_rules
+$(call stamp_rule,$(BUILD)/$(1)/stamps/abstract,$(call level_settings,$(1)) flow/abstract.tcl $(call sdc_inputs,$(1)) $(BUILD)/$(1)/route/$(1).def)
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/route/$(1).def
+$(BLOCK_LEFS_$(2)): $(BUILD)/$(1)/stamps/abstract
+	$$(call pnr_run,$(1),flow/abstract.tcl,$(BUILD)/$(1)/route/$(1).odb,$(BUILD)/$(1)/abstract/btb_bank.odb,slow)
+$(BLOCK_LIBS_$(2)): $(BLOCK_LEFS_$(2)) ;
+$(BUILD)/$(1)/abstract/btb_bank_typical.lib: $(BUILD)/$(1)/stamps/abstract
+	$$(call pnr_run,$(1),flow/abstract.tcl,$(BUILD)/$(1)/route/$(1).odb,$(BUILD)/$(1)/abstract/btb_bank.odb,typical)
+$(BUILD)/$(1)/abstract/btb_bank_fast.lib: $(BUILD)/$(1)/stamps/abstract
+	$$(call pnr_run,$(1),flow/abstract.tcl,$(BUILD)/$(1)/route/$(1).odb,$(BUILD)/$(1)/abstract/btb_bank.odb,fast)
 
-.PHONY: abstract-btb_bank place
-abstract-btb_bank: $(BLOCK_LEFS_btb_top) $(ABSTRACT_DIR)/btb_bank_typical.lib $(ABSTRACT_DIR)/btb_bank_fast.lib
+.PHONY: abstract-$(1)
+abstract-$(1): $(BLOCK_LEFS_$(2)) $(BUILD)/$(1)/abstract/btb_bank_typical.lib $(BUILD)/$(1)/abstract/btb_bank_fast.lib
+endef
+
+$(eval $(call abstract_rules,btb_bank,btb_top))
+
+.PHONY: place
 place: $(foreach level,$(LEVELS),report-$(level)) abstract-btb_bank
 
 # Floorplan check
 # $(call floorplan_check,LEVEL,DEF)
 # PIN_ORDER holds the top to another revision's pin-order file, such as pins/btb_top_eco.pins.
-floorplan_check = DESIGN_NAME=$(1) DEF_FILE=$(2) PIN_ORDER="$(PIN_ORDER)" ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+floorplan_check = DESIGN_NAME=$(call design_of,$(1)) $(LEVEL_ENV_$(1)) DEF_FILE=$(2) PIN_ORDER="$(PIN_ORDER)" ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).def)

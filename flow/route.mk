@@ -11,10 +11,10 @@ $(call stage_rule,$(1),groute,cts,$(TIMING_SCRIPTS) $(BLOCK_LEFS_$(1)) $(BLOCK_L
 $(call stage_rule,$(1),route,groute,$(TIMING_SCRIPTS) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_FAST_LIBS_$(1)))
 
 # Picture of the routed level
-$(call stamp_rule,$(BUILD)/$(1)/stamps/route_picture,flow/common.tcl flow/$(1).tcl flow/picture.tcl $(BUILD)/$(1)/route/$(1).def)
+$(call stamp_rule,$(BUILD)/$(1)/stamps/route_picture,$(call level_settings,$(1)) flow/picture.tcl $(BUILD)/$(1)/route/$(1).def)
 $(BUILD)/$(1)/stamps/route_picture: $(BUILD)/$(1)/route/$(1).def
 $(BUILD)/$(1)/route/$(1).png: $(BUILD)/$(1)/stamps/route_picture
-	@DESIGN_NAME=$(1) DEF_FILE=$(BUILD)/$(1)/route/$(1).def IMAGE_FILE=$$@ ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" \
+	@DESIGN_NAME=$(call design_of,$(1)) $(LEVEL_ENV_$(1)) DEF_FILE=$(BUILD)/$(1)/route/$(1).def IMAGE_FILE=$$@ ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	> $(BUILD)/$(1)/logs/route_picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/route_picture.log; exit 1; }
 
@@ -24,7 +24,7 @@ $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/route/$(1).def $(BLOCK_GDS_$(1))
 $(BUILD)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/stamps/gds
 	@mkdir -p $$(@D)
 	@echo "$(1): gds"
-	@$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$(1)/route/$(1).def --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$(1)/route/$(1).def --top $(call design_of,$(1)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(addprefix --lef ,$(GDS_LEFS) $(BLOCK_LEFS_$(1))) $(addprefix --cells ,$(GDS_CELLS)) $(addprefix --block ,$(BLOCK_GDS_$(1))) \
 	--allow-empty '$(GDS_ALLOW_EMPTY)' --output $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	|| { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }

@@ -21,12 +21,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout after the first global placement"
 
-[[macro]]
-name = "btb_bank"
-lef = "build/btb_bank/abstract/btb_bank.lef"
-gds = "build/btb_bank/gds/btb_bank.gds"
-lib = { slow = "build/btb_bank/abstract/btb_bank_slow.lib", typical = "build/btb_bank/abstract/btb_bank_typical.lib", fast = "build/btb_bank/abstract/btb_bank_fast.lib" }
-
 # APB inputs that the register map does not use: the interface description ignores the byte
 # offset and the protection type, and takes each access when apb_psel rises, while address and
 # data are already valid. The data bits and strobes that a revision leaves unread are listed in

@@ -11,6 +11,13 @@ synth = "build/btb_top/netlist/btb_top.v"
 def = "build/btb_top_eco/eco/btb_top.def"
 gds = "build/btb_top_eco/gds/btb_top.gds"
 
+# The 1.18 GHz bank's views
+[[macro]]
+name = "btb_bank"
+lef = "build/btb_bank/abstract/btb_bank.lef"
+gds = "build/btb_bank/gds/btb_bank.gds"
+lib = { slow = "build/btb_bank/abstract/btb_bank_slow.lib", typical = "build/btb_bank/abstract/btb_bank_typical.lib", fast = "build/btb_bank/abstract/btb_bank_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/btb_top_eco/func.sdc"]
