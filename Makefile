@@ -32,6 +32,7 @@ include flow/eco_metal.mk
 include flow/spares.mk
 include tools/eco_equiv.mk
 include tools/ind_off.mk
+include flow/grade.mk
 
 # IND_OFF in metal on both revisions, with the flow's slack of each result
 .PHONY: eco-ind-off check-eco-metal-bad check-slack-ind-off

@@ -1,0 +1,5 @@
+# Lowland-BTB bank, 1.25 GHz grade, functional mode
+
+set ::core_period_ps 800
+
+source [file join [file dirname [info script]] .. btb_bank func.sdc]

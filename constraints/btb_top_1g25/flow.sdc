@@ -1,0 +1,10 @@
+# Lowland-BTB top, 1.25 GHz grade, layout constraints
+
+set ::core_period_ps 800
+
+source [file join [file dirname [info script]] .. btb_top flow.sdc]
+
+# Scan inputs
+# They change only in shift, on the tester's 10 ns clock, so like scan_en they get the shift
+# budget here and not a functional cycle. Hold is still repaired on them.
+set_max_delay 10000 -from [get_ports {scan_in[*]}]

@@ -1,0 +1,35 @@
+# Lowland-BTB top, 1.25 GHz grade: the RTL with the IND_OFF patch, synthesized and laid out
+# again at 800 ps in the base revision's outline, macro places and pin order, around the grade's
+# banks. The RTL and bench are the patched copy.
+
+include = ["signoff/btb_top_1g25.limits.toml", "signoff/btb_top.common.toml"]
+design = "designs/btb_top_1g25.json"
+
+[files]
+synth = "build/btb_top_1g25/synth/netlist.v"
+def = "build/btb_top_1g25/route/btb_top_1g25.def"
+gds = "build/btb_top_1g25/gds/btb_top_1g25.gds"
+
+# The grade's bank views
+[[macro]]
+name = "btb_bank"
+lef = "build/btb_bank_1g25/abstract/btb_bank.lef"
+gds = "build/btb_bank_1g25/gds/btb_bank_1g25.gds"
+lib = { slow = "build/btb_bank_1g25/abstract/btb_bank_slow.lib", typical = "build/btb_bank_1g25/abstract/btb_bank_typical.lib", fast = "build/btb_bank_1g25/abstract/btb_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_top_1g25/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_top_1g25/shift.sdc"]
+
+# CTRL writes bits 1 and 0, and SLOT_SEL bits 4 to 0, all under strobe 0. Other data bits and
+# strobes are not read.
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+         "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the writable fields are CTRL bits 1 and 0 and SLOT_SEL bits 4 to 0, all under strobe 0"
