@@ -182,6 +182,15 @@ input. And the base's own CTRL write strobe runs on M6 and M7, so the write is m
 its terms, which the change reaches on lower layers. The flop is an SDFH with
 only QN, so the register is read inverted, as every flop of the design is.
 
+.. image:: pictures/btb_top_ind_off_west.png
+   :width: 750
+
+The picture shows the base's west region with IND_OFF as routed, bank 0 at the right, with only
+the 23 touched nets drawn: red where a spare in use drives the net and cyan for the other nets
+whose pins changed. The close-ups below it show the clusters apb1, ind and s0 with the twelve
+spares in use filled (rulers in um), and ``make picture-ind-off-west`` draws it from the routed
+DEF and the metal stage's list of touched nets.
+
 How it is built
 ~~~~~~~~~~~~~~~
 

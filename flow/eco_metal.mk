@@ -91,3 +91,26 @@ $(ECO_METAL_BAD_DIR)/refused.txt: flow/eco_metal.tcl tests/cases/eco_metal/move_
 	@grep -q " moved from " $(@D)/edit.log && grep -q " resized from " $(@D)/edit.log \
 		|| { tail -n 20 $(@D)/edit.log; echo "eco_metal: the edit session failed, but not on the moved and resized cells"; exit 1; }
 	@grep -o "ECO patch refused.*" $(@D)/edit.log | tee $@
+
+# Picture of the base's west region with IND_OFF
+# It reads the routed result and the stage's list of touched nets as they stand and fails if one
+# is missing, so drawing it never starts the metal stage. The region is the west region with the
+# strip over bank 0 as far as the s0 cluster. Three close-ups of 496 pixels with two gaps of 6
+# span the region's 1500.
+IND_OFF_WEST_PICTURE := doc/pictures/btb_top_ind_off_west.png
+IND_OFF_WEST_DIR := $(BUILD)/pictures_west
+IND_OFF_WEST_INPUTS := $(ECO_METAL_BASE_DIR)/eco/btb_top.def $(ECO_METAL_BASE_DIR)/eco_metal/patch/touched_nets.txt \
+	$(BLOCK_LEFS_btb_top)
+
+.PHONY: picture-ind-off-west
+picture-ind-off-west:
+	@for file in $(IND_OFF_WEST_INPUTS); do test -s $$file || { echo "picture-ind-off-west: no $$file"; exit 1; }; done
+	@rm -rf $(IND_OFF_WEST_DIR)/closeups && mkdir -p $(IND_OFF_WEST_DIR)
+	@DESIGN_NAME=btb_top DEF_FILE=$(ECO_METAL_BASE_DIR)/eco/btb_top.def HIGHLIGHT_NETS=$(ECO_METAL_BASE_DIR)/eco_metal/patch/touched_nets.txt \
+	ADDITIONAL_LEFS="$(BLOCK_LEFS_btb_top)" IMAGE_AREA="0 76 120 144.18" LEGEND_AT="21 113" IMAGE_WIDTH=1500 CLOSEUP_WIDTH=496 \
+	IMAGE_FILE=$(IND_OFF_WEST_DIR)/overview.png CLOSEUP_DIR=$(IND_OFF_WEST_DIR)/closeups \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_settings -gui -exit -threads $(THREADS) flow/picture_region.tcl \
+	> $(IND_OFF_WEST_DIR)/picture.log 2>&1 || { tail -n 20 $(IND_OFF_WEST_DIR)/picture.log; exit 1; }
+	@grep "^Picture:" $(IND_OFF_WEST_DIR)/picture.log
+	@$(KLAYOUT_PYTHON) flow/picture_stack.py --gap 6 --output $(IND_OFF_WEST_PICTURE) \
+	$(IND_OFF_WEST_DIR)/overview.png $(IND_OFF_WEST_DIR)/closeups/closeup_*.png
