@@ -285,6 +285,25 @@ there. A sample taken one or two edges off would still pass, as long as both pre
 it. A CTRL write that an APB reset cuts short may or may not take effect, so the testbench
 fails the run rather than guess IND_OFF, and no run makes one.
 
+The two metal-only netlists, of the base with IND_OFF (DEF 278c87e5) and of the I/O ECO revision
+with IND_OFF (DEF b76bc900), are compared in the equivalence checker with the patched RTL's
+synthesized netlist, which ``make equiv-btb_top_ind_off`` proves equal to the patched RTL
+(``make equiv-ind-off-metal``; tools folder, section "Equivalence"). The ECO holds IND_OFF in the
+spare flop ``spare_apb1_flop0``, which keeps its spare name, so the check is given that pair with
+its polarity (the same value stored) and compares the registers one to one. The 41 other spare
+flops are held to taking 0 and to showing nowhere. In functional mode (scan enable at 0, scan
+outputs off) both netlists were proved equal at commit be2e2a6, in 3.4 s and 3.7 s of checking and
+13 s for the target, where the check against the patched RTL had given no answer.
+
+``make equiv-ind-off-metal-bad`` gives each netlist two wrong pairs: IND_OFF in the other spare
+flop of the cluster, ``spare_apb1_flop1``, and in ``spare_apb1_flop0`` inverted. All four cases
+were refused as not equal, in 2.3 s to 3.2 s each (19 s for the target), at the registers that read
+IND_OFF (the CTRL read-back and the indirect hit) and at the spare flops' own inputs. Against the
+patched RTL directly the registers cannot be paired one to one, and a pair only guides the search.
+Given so by hand, the right pair let both netlists be proved too, in about 7 s each, but each of
+three wrong pairs tried on the base ended without an answer after about a minute instead of being
+refused.
+
 Mutants that survive
 --------------------
 
