@@ -20,11 +20,13 @@ SCAN_NETLIST_btb_bank ?= $(BUILD)/btb_bank/netlist/btb_bank.v
 SCAN_NETLIST_btb_top ?= $(BUILD)/btb_top/netlist/btb_top.v
 SCAN_TIMEOUT_S ?= 600
 
-# $(call scan_shift,LEVEL,NETLIST,OUT[,BANK_NETLIST])
-scan_shift = VERILATOR=$(VERILATOR) $(TCLSH) scripts/scan_shift/run.tcl -level $(1) -netlist $(2) \
+# $(call scan_shift,LEVEL,NETLIST,OUT[,BANK_NETLIST[,BANK_LEVEL]])
+# The simulation knows a level by its design. The bank's stitch report is BANK_LEVEL's, the
+# 1.18 GHz bank's by default.
+scan_shift = VERILATOR=$(VERILATOR) $(TCLSH) scripts/scan_shift/run.tcl -level $(call design_of,$(1)) -netlist $(2) \
 	-report $(call scan_report,$(1)) -cells $(PLATFORM_DIR)/verilog/stdcell -out $(3) \
 	-threads $(THREADS) -timeout $(SCAN_TIMEOUT_S) \
-	$(if $(4),-block-netlist $(4) -block-report $(call scan_report,btb_bank))
+	$(if $(4),-block-netlist $(4) -block-report $(call scan_report,$(or $(5),btb_bank)))
 
 .PHONY: check-scan
 check-scan: $(SCAN_NETLIST_btb_bank) $(SCAN_NETLIST_btb_top) $(foreach level,$(LEVELS),$(call scan_report,$(level)))
