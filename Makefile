@@ -9,12 +9,14 @@ all: place
 
 # content stamps
 # $(call stamp_rule,STAMP,FILES) writes STAMP only when the files' content changes, so a
-# stage reruns on a changed input and not on a newer date.
+# stage reruns on a changed input and not on a newer date. Each make writes the new sum to a
+# file of its own, named by the shell's process, and renames it into place, since CI runs
+# makes side by side that evaluate the same stamps.
 define stamp_rule
 $(1): FORCE
 	@mkdir -p $$(dir $$@)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@cat $(2) | sha256sum > $$@.$$$$$$$$.new && \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 # btb_bank.f lists the partition with the wrappers it uses; btb_top.f lists only the top's
