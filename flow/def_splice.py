@@ -65,8 +65,6 @@ def splice(patched_path, routed_path, touched):
             raise SpliceError(f"touched net {name} is missing from {patched_path}")
         if name not in routed_entries:
             raise SpliceError(f"touched net {name} is missing from {routed_path}")
-        if "+ ROUTED" in entries[name]:
-            raise SpliceError(f"touched net {name} is still routed in {patched_path}")
         pins = connections(entries[name])
         if connections(routed_entries[name]) != pins:
             raise SpliceError(f"touched net {name} has other connections in {routed_path}")
@@ -151,15 +149,16 @@ def compare(start_path, head, entries, tail, touched, lef_paths):
             if kind == "via" and layer not in vias:
                 raise SpliceError(f"net {name}: via {layer} is neither in the DEF nor in a LEF")
             changed_layers |= vias[layer] if kind == "via" else {layer}
+        kept = len(set(item[0] for item in before) & set(item[0] for item in after))
         rows.append((name, sum(item[3] for item in before) / units, sum(item[3] for item in after) / units,
-                     len(before), len(after)))
+                     len(before), kept, len(after)))
     identical = len([name for name in start_entries if name not in touched])
     return rows, sorted(changed_layers), identical
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patched", required=True, help="DEF of the edit session, touched nets unrouted")
+    parser.add_argument("--patched", required=True, help="DEF of the edit session")
     parser.add_argument("--routed", required=True, help="DEF of the scratch session")
     parser.add_argument("--touched", required=True, help="touched nets, one a line")
     parser.add_argument("--output", required=True)
@@ -185,9 +184,9 @@ def main():
     if not args.start:
         return
 
-    lines = [f"{'net':<24} {'before_um':>10} {'after_um':>10} {'shapes_before':>14} {'shapes_after':>13}"]
-    lines += [f"{name:<24} {before:>10.3f} {after:>10.3f} {count_before:>14} {count_after:>13}"
-              for name, before, after, count_before, count_after in rows]
+    lines = [f"{'net':<24} {'before_um':>10} {'after_um':>10} {'shapes_before':>14} {'shapes_kept':>12} {'shapes_after':>13}"]
+    lines += [f"{name:<24} {before:>10.3f} {after:>10.3f} {count_before:>14} {count_kept:>12} {count_after:>13}"
+              for name, before, after, count_before, count_kept, count_after in rows]
     lines.append(f"touched_nets {len(rows)}")
     lines.append(f"wire_length_before_um {sum(row[1] for row in rows):.3f}")
     lines.append(f"wire_length_after_um {sum(row[2] for row in rows):.3f}")

@@ -1,8 +1,9 @@
 # Metal-only ECO of the top from its spare cells
 
-# The touched nets are short hops to nearby spares, which M2 to M5 reach. Keeping them below M6
-# leaves the M6 to M9 masks and the V5 to V8 cut masks as signed off, with the grid's M6 and M7
-# straps and the strip's long wires. Widen the range only if the router can't close a net.
+# New wire of the touched nets is made of short hops to nearby spares, which M2 to M5 reach. A
+# touched net keeps its signed-off wire, so keeping the new wire below M6 leaves the M6 to M9
+# masks and the V5 to V8 cut masks as signed off, with the grid's M6 and M7 straps and the strip's
+# long wires. Widen the range only if the router can't close a net.
 ECO_METAL_LAYERS ?= M2-M5
 ECO_METAL_PATCH ?= eco/ind_off/metal.tcl
 ECO_METAL_TEST := $(BUILD)/eco_metal_test

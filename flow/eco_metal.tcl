@@ -1,4 +1,4 @@
-# Metal-only ECO, edit session: patch the connections and take the touched nets' wires off
+# Metal-only ECO, edit session: patch the connections and list the touched nets
 source [file join [file dirname [info script]] common.tcl]
 
 read_lefs
@@ -116,16 +116,18 @@ dict for {name pins} $start_pins {
 set touched [lsort [dict keys $touched]]
 if {![llength $touched]} { error "ECO patch $patch touches no net" }
 
+# A touched net keeps its wires here. The scratch session routes only what it lacks and takes off
+# the wire that led to a pin it lost.
+set routed 0
 foreach name $touched {
     set net [$block findNet $name]
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { error "ECO patch touches $name, a supply or special net" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[$net getWire] ne "NULL"} { incr routed }
 }
 
 set list [open $::env(REPORTS_DIR)/touched_nets.txt w]
 puts $list [join $touched \n]
 close $list
-puts "ECO patch: [llength $touched] touched nets, their wires taken off"
+puts "ECO patch: [llength $touched] touched nets, $routed of them with wires"
 
 write_def [file rootname $::env(OUT_DB)].def

@@ -30,9 +30,9 @@ sdc = ["constraints/btb_top_eco/shift.sdc"]
 [frozen]
 start = "build/btb_top_eco/eco/btb_top.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
-# The changed nets are routed on M2 to M5, and nets that lose a pin are routed again, which
-# clears their old shapes up to M7. The masks above stay as they are.
-layers = ["V7", "M8", "V8", "M9", "V9"]
+# The changed nets keep their signed-off wire, lose only the wire to a pin that left them and
+# gain new wire on M2 to M5, so the masks from V5 up stay as they are.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "a metal-only change from spare cells: only connections, ties and the wires of the changed nets may differ"
 
 # CTRL writes bits 1 and 0, and SLOT_SEL bits 4 to 0, all under strobe 0. Other data bits and
