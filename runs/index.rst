@@ -314,6 +314,27 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - -
 
+   * - :doc:`012-ind-off-masks`
+     - d80c900
+     - btb_top with IND_OFF
+     - metal ECO, sign-off frozen and routing
+     - 10.3
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 3,022
+   * - :doc:`012-ind-off-masks`
+     - d80c900
+     - btb_top, I/O ECO revision with IND_OFF
+     - metal ECO, sign-off frozen and routing
+     - 27.5
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 3,082
+
 .. toctree::
    :hidden:
 
@@ -328,3 +349,4 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    009-closure
    010-io-eco
    011-release-1.1
+   012-ind-off-masks
