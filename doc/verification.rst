@@ -632,3 +632,49 @@ The flat port figures carry this shift, in either direction, so the port budgets
 the top's own timing and by sign-off. The worst hold slack of the flat run (+3.0 ps) is such a
 port path, and a port path that fails only in the flat run must be checked there before it is
 listed.
+
+1.25 GHz grade
+--------------
+
+The grade's two levels are checked like the 1.18 GHz levels, with the same scripts, on their
+own routed layouts. ``make check-1g25`` runs every check below, goes on past a failure and
+names the checks that failed. The top's equivalence is with the patched copy of the RTL, which
+the grade synthesizes, and its flat timing reads the grade's own mode files at 800 ps. The
+locked reset benches keep their 847 ps clock. The netlists run without delays there, so the
+clock only paces the cycles and the grade's period makes no difference. Slack rows in
+signoff/pending are named by design, so an open item of the grade would share its row with the
+1.18 GHz level.
+
+The placed floorplan check (``make check-floorplan-1g25``) is left out of ``check-1g25``, as
+``make check-floorplan`` is left out of CI. The bank's utilization is judged on the routed
+layout, and before the clock tree and hold buffers it falls short. The grade's placed bank
+shows 54.37%, where 58% within 1.5 points is wanted, and the 1.18 GHz bank shows 54.11%.
+Every other item of that check passes at both levels.
+
+Results on the grade's first build (commit 858b8ef, bank DEF 7dd62aae, top DEF 1680a88f), run
+with four threads:
+
+=============================  ======================================================  ======
+Target                         Result                                                  Time
+=============================  ======================================================  ======
+check-floorplan-route-1g25     7 and 8 items pass; bank utilization 57.67%, SLVT       20 s
+                               19.8% bank and 8.5% top
+check-route-1g25               0 overflow and 0 router violations at both levels       1 s
+check-slack-1g25               bank +27.6 ps setup, +9.7 ps hold; top +31.9 ps,        1 s
+                               +8.7 ps
+check-scan-1g25                bank 8 chains of 1,586 to 1,587 flops; top 4 chains     5 min
+                               of at most 1,036 and all 36 shift through its ports
+check-spares-1g25              bank 15 clusters, 41.3 um (45); top 26 clusters,        8 s
+                               49.6 um (50), 1.77% of cells
+reset-sim-1g25                 every control output known from edge ``j+2``, pass at   9 s
+                               both levels
+flat-timing-1g25               func +26.3 ps at SS, hold +8.7 ps at FF; shift +78.0    64 s
+                               ps at SS; no failing endpoint
+equiv-btb_bank_1g25            EQUIVALENT                                              21 s
+equiv-btb_top_1g25             EQUIVALENT, with the patched RTL                        8 s
+handoff-1g25                   hand-off check passes at both levels                    85 s
+=============================  ======================================================  ======
+
+The scan time is mostly the simulator's build of the flat netlists. The whole sign-off runs of
+the grade are not among these checks. ``make signoff`` runs them after the 1.18 GHz
+configurations.
