@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone before design work, by work
 concrete cases through it. Each row is a fault that a case showed, the fix that went into the
 design specification, and the test or run that covers it. Rows N1 to N3 come from a second
 reading of the plan and the requirements, in which nothing was run. Rows E1 to E5 are the cases
-worked through the spare plan and the IND_OFF ECO of release 1.1.
+worked through the spare plan and the IND_OFF ECO of release 1.1, and rows G1 to G6 those worked
+through the plan of the 1.25 GHz grade of release 1.2, on release 1.1's layout with the period cut
+to 800 ps.
 
 .. list-table::
    :header-rows: 1
@@ -177,4 +179,61 @@ worked through the spare plan and the IND_OFF ECO of release 1.1.
      - Each top configuration sets its own ``design``; the IND_OFF ones name the patched copy.
      - sign-off design and bench of the IND_OFF configurations, whose ind_off run fails on
        the frozen RTL
-
+   * - G1
+     - At 800 ps, 39 endpoints of release 1.1's top miss: ``scan_in[32]`` into bank 3 in
+       functional mode (-28.5 ps), hub to bank 3 requests (-18.4 ps) and bank 3 results to the
+       hub (-11.2 ps), the update pins (-26.2 ps at 380 ps) and the APB answer path (-11.0 ps).
+       They are long strip wires that are already SLVT, which SRAM clocks, hold buffers and
+       threshold swaps do not reach.
+     - serious
+     - The scan inputs get a false path in functional mode, where scan_en at 0 deselects every
+       scan input (the equivalence proof with scan_en held at 0 covers it), and the shift
+       budget in the flow. IND_OFF is synthesized with the rest. The grade is synthesized and
+       placed at 800 ps, and planned repeater chains on double-width upper-layer wires for the
+       far-bank buses and the update bus were to follow where that missed. The first build met
+       every class at sign-off (+31.1 ps on hub to bank 3 requests, +33.5 ps on the update
+       pins), so the chains were not built.
+     - run record "Release 1.2, the 1.25 GHz grade"; sign-off slack of ``btb_top_1g25``
+   * - G2
+     - The period and the crossing and reset bounds are literals (``create_clock -period 847``,
+       ``set_max_delay 847``), so a grade file that sets a variable and then reads them still
+       builds and repairs at 847 ps.
+     - serious
+     - Both levels' constraints read ``core_period_ps``, 847 by default, and the grade's set
+       it to 800. The 1.18 GHz synthesized netlists and routed DEFs rebuild to the same bytes.
+     - sign-off sdc and exceptions of both grade configurations; DEF hashes of the 1.18 GHz
+       results
+   * - G3
+     - I/O budgets scaled with the period (321 and 359 ps) take time from the fetch and branch
+       units, whose delays come from wire lengths in the core's floorplan. The update path is
+       -26.2 ps at 380 ps.
+     - serious
+     - The grade keeps 340 and 380 ps outside.
+     - sign-off port budgets of ``btb_top_1g25``
+   * - G4
+     - The top's 7.1% SLVT comes from the recovery step at 847 ps with an 80 ps margin, and
+       the 40 and 80 ps margins are offsets between the flow's timing and sign-off's, not
+       shares of the period.
+     - serious
+     - The margins stay in picoseconds, and the first build measured SLVT at both levels
+       (bank 19.8%, top 8.5%).
+     - floorplan check's SLVT share on both grade levels
+   * - G5
+     - An earlier SRAM clock gains about 4 ps on the bank's read path, not 32, since the
+       SRAM's write paths (+20.7 ps) lose what the read paths (-13.1 ps) gain.
+     - serious
+     - The SRAM clock is left to balance read and write paths. The bank synthesized at 800 ps
+       met at sign-off (+31.8 ps) with the read path's cells chosen for it.
+     - sign-off slack and hold of ``btb_bank_1g25``
+   * - G6
+     - A target missed after three attempts ships as pending, which fails ``--release``. The
+       locked reset benches keep an 847 ps clock. The shared top include names the 1.18 GHz
+       bank views. CI is at 44 minutes before the grade is added. The top's spare coverage
+       passes by 0.5 um.
+     - minor
+     - The README says when the grade is not signed off. The reset benches run without delays,
+       so their clock does not matter. Each top configuration names its own bank views. The
+       grade's flow runs beside the 1.18 GHz flow in CI. Spare clusters stay where the plan puts
+       them.
+     - README; four-state reset runs of the grade; CI time of a clean clone; spare check of
+       the grade

@@ -386,3 +386,33 @@ The bank's own constraints follow from these: its inputs arrive 400 ps after the
 its outputs must leave 450 ps before the next one. With the next floorplan revision the
 fetch budgets rise to 424 ps in and 407 ps out, which the registers at the pins absorb
 (519 and 552 ps).
+
+The 1.25 GHz grade
+------------------
+
+Release 1.2 adds a faster speed grade: the same function closed at 800 ps at SS, 0.63 V,
+100 C, beside the 1.18 GHz results, which stay as released. The bank is the frozen RTL and the
+top is the RTL with the IND_OFF patch, which the grade synthesizes with the rest instead of
+building it in metal. Only the base pin revision is built at the grade.
+
+The grade keeps the 1.18 GHz outlines (bank 203.040 x 113.940 um, top 906.768 x 144.180 um),
+the macro places, the bank's pins (``pins/btb_bank_base.pins``, taken from the 1.18 GHz routed
+bank) and the top's pin order, so the top's floorplan comes out as before. The I/O budgets
+outside the block stay at 340 and 380 ps, since they come from wire lengths in the core's
+floorplan, and so do the bank's port budgets of 400 and 450 ps, which are the top's wires
+across the strip. The clock-crossing and reset bounds are one core cycle, 800 ps. With 47 ps
+less in every cycle, the budget above leaves 125 ps on the L0 cycle and 180 ps on the SRAM
+cycle, and the port paths take the whole loss, so the bank's internal side of a request has
+400 ps and that of a result 350 ps.
+
+Constraints read the period from ``core_period_ps``, 847 by default, and the grade's mode
+files (``constraints/btb_bank_1g25``, ``constraints/btb_top_1g25``) set it to 800 and read the
+design's own. The grade's top adds one exception in functional mode: ``scan_in`` reaches only
+the scan inputs of flops, which ``scan_en`` at 0 deselects, so no functional path starts there,
+and its paths get a false path (in the flow they get the shift budget, as ``scan_en`` does).
+The equivalence proof of the routed top, made with ``scan_en`` held at 0, shows that no output
+or register depends on ``scan_in``.
+
+The layout's settings that differ by grade stand in ``flow/grade_1g25.tcl``. The repair margins
+do not: they cover the gap between the flow's timing and sign-off's (clock reference and
+extraction), which is in picoseconds and does not shrink with the period.

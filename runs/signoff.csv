@@ -13,6 +13,20 @@ btb_bank,setup_slack_ns,0.033917
 btb_bank,synth_cells,39769
 btb_bank,timed_endpoints,52478
 btb_bank,wire_length_um,501853
+btb_bank_1g25,bench_cycles,10633
+btb_bank_1g25,bench_lookup_rate,1
+btb_bank_1g25,cell_area_um2,9341.95
+btb_bank_1g25,core_area_um2,23134.4
+btb_bank_1g25,die_area_um2,23134.4
+btb_bank_1g25,excepted_endpoints,0
+btb_bank_1g25,exceptions,2
+btb_bank_1g25,hold_slack_ns,0.009507
+btb_bank_1g25,period_ns,0.8
+btb_bank_1g25,power_mw,42.6368
+btb_bank_1g25,setup_slack_ns,0.031774
+btb_bank_1g25,synth_cells,39458
+btb_bank_1g25,timed_endpoints,52478
+btb_bank_1g25,wire_length_um,503685
 btb_top,bench_cycles,10717
 btb_top,bench_lookup_rate,1
 btb_top,cell_area_um2,3021.69
@@ -73,3 +87,18 @@ btb_top-ind-off,setup_slack_ns,0.016752
 btb_top-ind-off,synth_cells,8823
 btb_top-ind-off,timed_endpoints,14649
 btb_top-ind-off,wire_length_um,445545
+btb_top_1g25,bench_cycles,10633
+btb_top_1g25,bench_lookup_rate,1
+btb_top_1g25,cell_area_um2,3018.95
+btb_top_1g25,core_area_um2,130738
+btb_top_1g25,die_area_um2,130738
+btb_top_1g25,excepted_endpoints,988
+btb_top_1g25,exceptions,17
+btb_top_1g25,hold_slack_ns,0.008046
+btb_top_1g25,max_delays_ns,0.8
+btb_top_1g25,period_ns,0.8
+btb_top_1g25,power_mw,193.882
+btb_top_1g25,setup_slack_ns,0.031083
+btb_top_1g25,synth_cells,8846
+btb_top_1g25,timed_endpoints,14615
+btb_top_1g25,wire_length_um,438228

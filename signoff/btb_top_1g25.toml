@@ -25,6 +25,14 @@ sdc = ["constraints/btb_top_1g25/func.sdc"]
 name = "shift"
 sdc = ["constraints/btb_top_1g25/shift.sdc"]
 
+# Scan inputs in functional mode
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan inputs of flops, which scan_en at 0 deselects in functional mode, so the grade's functional constraints give it a false path; the equivalence proof of the routed netlist with scan_en held at 0 shows that no register or output depends on it"
+
 # CTRL writes bits 1 and 0, and SLOT_SEL bits 4 to 0, all under strobe 0. Other data bits and
 # strobes are not read.
 
