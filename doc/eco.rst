@@ -199,10 +199,14 @@ How it is built
 1. An edit session loads the routed database, sources ``eco/ind_off/metal.tcl`` and refuses
    the result if any cell was added, removed, moved or resized, fill and taps included. Spares
    and their tie nets are ``dont_touch``, so the mark is lifted for each change of connection
-   and set again. The wires of every net whose pins changed are destroyed.
+   and set again. The touched nets keep their signed-off wires.
 2. A scratch session reads that DEF, makes every other net special with its wiring as special
-   wiring, and routes the touched nets alone, on M2 to M5. The router moves neighbouring wires
-   and clock trunks when it may, so nothing else is left for it to move.
+   wiring, and routes the touched nets alone. The router moves neighbouring wires and clock
+   trunks when it may, so nothing else is left for it to move. It keeps the wire that a touched
+   net already has, adds only the branch to a new pin and takes off the wire to a lost one. Its
+   top layer is the highest that a kept wire uses (M7, for read bit 1), and V5 is blocked around
+   the touched cells, with a small hole at each existing V5 cut, so that new wire stays on M2
+   to M5.
 3. The touched nets' wiring is spliced into the patched DEF, and every other line stays byte
    for byte. The splice compares the result with the start and lists the layers that changed.
 4. The DEF is read back for the database, the netlist, the GDS and the picture, with design
@@ -218,8 +222,10 @@ Checks
 results. Each has the same limits, the patched copy as its design, the patched RTL's
 synthesized netlist as ``files.synth``, and a ``[frozen]`` table against the routed DEF before
 the change that keeps the base layers, the pins, the outline and the clock tree, and the masks
-V7, M8, V8, M9 and V9. The masks M1 to M7 and V1 to V6 change: the new nets stay on M2 to M5,
-but one net that lost a pin (read bit 1, ``_07321_``) had run on M6 and M7.
+V5 to V9 and M6 to M9. Only M1 to M5 and V1 to V4 change. In release 1.1 each touched net was
+routed whole, so read bit 1 (``_07321_``), which lost one pin and gained another, lost its
+46 um on M6 and M7 and the change redid 13 masks (M1 to M7, V1 to V6). Release 1.2 keeps that
+trunk and redoes 9 (run record "IND_OFF on fewer masks").
 
 Results
 ~~~~~~~

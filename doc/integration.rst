@@ -80,6 +80,13 @@ GDS            One top cell. ``btb_bank`` is placed four times and equals the ba
 Release 1.0's views were of the base and the I/O ECO revision without IND_OFF; ``make
 handoff`` at its commit writes them.
 
+The 1.25 GHz grade of release 1.2 has views of its own in ``build/handoff/1g25/`` (``make
+handoff-1g25``, which ``make handoff`` also runs), with the same files and the same check. The
+grade is the base pin revision with IND_OFF built in, laid out again at 800 ps: its LEF has the
+same outline and pins as the base's, its Liberty views time ``clk`` at 800 ps, and its plain
+SDC files carry the 800 ps clock and crossing bounds. Its banks are the grade's own, whose
+views come along in the same folder. The I/O ECO revision is not built at the grade.
+
 The worst values are the largest table entries over all pins. The bank passed the same
 checks (203.040 x 113.940 um, 256 pins). The top's ``check_setup`` report names the two reset
 inputs, which have no input delay, and 39 unconstrained endpoints (36 unread APB inputs and
@@ -115,7 +122,8 @@ eco-ind-off`` on each, as the ECO document describes. The update bus keeps its 3
 Clocks and resets
 -----------------
 
-``clk`` runs at 847 ps and ``apb_clk`` at 10 ns, asynchronous to each other. Both enter on the
+``clk`` runs at 847 ps (800 ps in the 1.25 GHz grade) and ``apb_clk`` at 10 ns, asynchronous to
+each other. Both enter on the
 west edge. ``rst_n`` and ``apb_rst_n`` are asynchronous at the pins, active low, and each may be
 asserted alone. The core reset needs ``clk`` running for at least three edges to take effect
 and five to release ``fetch_ready`` (see the interface description, Reset). In test mode both
