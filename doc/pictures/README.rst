@@ -15,3 +15,9 @@ pixels wide from the release 1.1 layouts named in the README, with
 with IND_OFF, whose update pins and their chains show over bank 2, and ``btb_bank_route.png``
 from build/btb_bank/route/btb_bank.def without the bank's LEF. The IND_OFF change is a few
 short wires in the west region, which do not show at this size.
+
+``btb_top_1g25_route.png`` and ``btb_bank_1g25_route.png`` show the 1.25 GHz grade's routed
+levels of release 1.2, drawn alike from build/btb_top_1g25/route/btb_top_1g25.def (with
+build/btb_bank_1g25/abstract/btb_bank.lef) and build/btb_bank_1g25/route/btb_bank_1g25.def,
+with ``GRADE=1g25`` set. ``btb_top_ind_off_west.png`` is drawn by ``make picture-ind-off-west``
+(ECO document, IND_OFF in metal).
