@@ -55,7 +55,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco btb_top_ind_off btb_top_eco_ind_off btb_bank_1g25 btb_top_1g25
 SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing \
 	check-spares check-eco-share check-floorplan-eco check-slack-eco equiv-eco flat-timing-eco \
-	flat-timing-ind-off flat-timing-eco-ind-off sim-ind-off equiv-btb_top_ind_off check-slack-ind-off \
+	flat-timing-ind-off flat-timing-eco-ind-off sim-ind-off equiv-btb_top_ind_off equiv-ind-off-metal check-slack-ind-off \
 	$(GRADE_CHECKS)
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
