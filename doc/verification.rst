@@ -328,6 +328,13 @@ l0_first0_target_bit23     bank, ``u_bank0``       not proved, differs at the ba
 maint_insert_way6          top, ``u_bank2``        not proved, differs at the SRAM's pins
 =========================  ======================  =========================================
 
+The 1.25 GHz grade's draws, in the whole runs of both grade configurations, catch 29 of 30 in
+the bank (the survivor is ``l0_first0_target_bit23`` again) and 28 of 30 at the top, whose draw
+is taken on the patched copy. The top's survivors are ``maint_insert_way6``'s ``~update_remove``
+and a new one, bit 2 of ``clear_row + 1`` inverted in ``u_maint_sched``, the row counter of the
+tables' clear after reset. It has no patch and has not been run or proved here, and
+the locked bench cannot gain a run for it in this release.
+
 **Entry 15's L0 data clock gate on the inverted clock.** In a zero-delay simulation the
 entry's generation, type and target then take a write at the falling edge, half a cycle
 before the RTL, while its key and valid bit keep to the rising edge. We had listed it as the

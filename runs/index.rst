@@ -335,6 +335,47 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 3,082
 
+   * - :doc:`013-release-1.2-grade`
+     - 858b8ef
+     - btb_bank_1g25
+     - routed, trial at 800 ps
+     - 27.6
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 9,430
+   * - :doc:`013-release-1.2-grade`
+     - 858b8ef
+     - btb_top_1g25
+     - routed, trial at 800 ps
+     - 31.9
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3,129
+   * - :doc:`013-release-1.2-grade`
+     - 56125d4
+     - btb_bank_1g25
+     - whole sign-off, release bars
+     - 31.8
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 9,342
+   * - :doc:`013-release-1.2-grade`
+     - 56125d4
+     - btb_top_1g25
+     - whole sign-off, release bars
+     - 31.1
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 3,019
+
 .. toctree::
    :hidden:
 
@@ -350,3 +391,4 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    010-io-eco
    011-release-1.1
    012-ind-off-masks
+   013-release-1.2-grade
