@@ -107,10 +107,26 @@ routed whole. The extra load costs the read path 7.4 ps at the base and 4.8 ps a
 revision. Sign-off setup of release 1.1 was +16.8 and +30.5 ps on this path, and it was not run
 again.
 
+Sign-off
+--------
+
+Both results were rebuilt in the project's build from commit d80c900 to the same DEFs (base
+54020f81, I/O ECO revision fbb4d8f5), and so were they in a clean-clone CI run at commit 8612892,
+where flat timing of both passed. The base's whole run with ``--record``:
+
+::
+
+    PASS  frozen       13 of 13 items passed
+    SIGNOFF PASS btb_top-ind-off: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +8.3 ps at SS (release 1.1: +16.8 ps) and hold +9.2 ps at FF. Flat timing across the
+hierarchy reads func +10.3 ps at SS and hold +8.3 ps at FF at the base, and +27.5 ps and +8.3 ps
+at the I/O ECO revision. The I/O ECO revision's whole run with ``--record`` gave ``SIGNOFF PASS
+btb_top-eco-ind-off: 30 passed``, with setup +23.9 ps at SS (release 1.1: +30.5 ps) and hold
++9.3 ps at FF.
+
 Not run or not checked
 ----------------------
 
-* No whole sign-off ran, so sign-off's slack, equivalence, DRC, LVS and antenna checks have not
-  seen the new layouts. Flat timing, the hand-off views and CI were not run either.
-* The ECO document, the README's release table and the west-region picture still describe the
-  release 1.1 result with 13 changed masks.
+* Neither result has been signed off with the release bars, and ``make signoff`` from a clean
+  clone has not run on them.

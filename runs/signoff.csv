@@ -68,10 +68,10 @@ btb_top-eco-ind-off,hold_slack_ns,0.009309
 btb_top-eco-ind-off,max_delays_ns,0.847
 btb_top-eco-ind-off,period_ns,0.847
 btb_top-eco-ind-off,power_mw,180.587
-btb_top-eco-ind-off,setup_slack_ns,0.030452
+btb_top-eco-ind-off,setup_slack_ns,0.023897
 btb_top-eco-ind-off,synth_cells,8823
 btb_top-eco-ind-off,timed_endpoints,14649
-btb_top-eco-ind-off,wire_length_um,475391
+btb_top-eco-ind-off,wire_length_um,475421
 btb_top-ind-off,bench_cycles,10717
 btb_top-ind-off,bench_lookup_rate,1
 btb_top-ind-off,cell_area_um2,3021.69
@@ -83,10 +83,10 @@ btb_top-ind-off,hold_slack_ns,0.00923
 btb_top-ind-off,max_delays_ns,0.847
 btb_top-ind-off,period_ns,0.847
 btb_top-ind-off,power_mw,180.415
-btb_top-ind-off,setup_slack_ns,0.016752
+btb_top-ind-off,setup_slack_ns,0.008293
 btb_top-ind-off,synth_cells,8823
 btb_top-ind-off,timed_endpoints,14649
-btb_top-ind-off,wire_length_um,445545
+btb_top-ind-off,wire_length_um,445573
 btb_top_1g25,bench_cycles,10633
 btb_top_1g25,bench_lookup_rate,1
 btb_top_1g25,cell_area_um2,3018.95
