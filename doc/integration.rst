@@ -10,8 +10,9 @@ Views
 -----
 
 ``make handoff`` writes the views of the block into ``build/handoff/REVISION/``, one folder
-for each shipping result of release 1.1, ``ind_off`` (the base with IND_OFF) and
-``eco_ind_off`` (the I/O ECO revision with IND_OFF); see Revisions below. It runs ``make
+for each shipping 1.18 GHz result, ``ind_off`` (the base with IND_OFF) and
+``eco_ind_off`` (the I/O ECO revision with IND_OFF); see Revisions below. From release 1.2 on
+these are the layouts whose IND_OFF change redoes 9 masks (ECOs, IND_OFF in metal). It runs ``make
 route``, ``make eco`` and ``make eco-ind-off`` first and takes about 70 s a revision once they
 are built. The bank's views come along, as the top was built with them, though the core needs
 only the top's.
