@@ -207,11 +207,65 @@ does not enter the check. The placed floorplan check fails on the placed bank's 
 (54.37%), as the 1.18 GHz one does (54.11%), since utilization is judged on the routed layout;
 it stays out of the grade's checks as it stays out of the 1.18 GHz ones.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` ran from a clean clone of commit b73d330, on
+an empty build folder, and exited 0 after 20,137 s (336 minutes), against 141 minutes for
+release 1.1's five configurations. A rebuild of release 1.1's layouts ran beside it for its first
+15 minutes, and three further DRC draws on four cores each ran one after another from its 35th
+to about its 280th minute, while each sign-off run used all 15 cores. It built every level from the RTL, and its seven routed DEFs were the same bytes as
+the working runs': bank 2b237d2b, base top 93b8d44f, I/O ECO revision 66a73824, base with
+IND_OFF 54020f81, I/O ECO revision with IND_OFF fbb4d8f5, grade bank 7dd62aae and grade top
+1680a88f. Its verdicts:
+
+::
+
+    SIGNOFF PASS btb_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-ind-off: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS btb_top-eco-ind-off: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS btb_bank_1g25: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btb_top_1g25: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check had no locked folder to compare with in the clone (it passes in the project's
+checkout). Every project check that ``make signoff`` runs exited 0:
+
+::
+
+    check-floorplan-route check-route check-slack check-scan reset-sim flat-timing check-spares
+    check-eco-share check-floorplan-eco check-slack-eco equiv-eco flat-timing-eco
+    flat-timing-ind-off flat-timing-eco-ind-off sim-ind-off equiv-btb_top_ind_off
+    equiv-ind-off-metal check-slack-ind-off check-floorplan-route-1g25 check-route-1g25
+    check-slack-1g25 check-scan-1g25 check-spares-1g25 reset-sim-1g25 flat-timing-1g25
+    equiv-btb_bank_1g25 equiv-btb_top_1g25
+
+The release run's sign-off figures of the IND_OFF results and the grade levels:
+
+=====================  ================  ================  ================  ================
+Figure                 Base, IND_OFF     I/O ECO, IND_OFF  Bank grade        Top grade
+=====================  ================  ================  ================  ================
+Period                 847 ps            847 ps            800 ps            800 ps
+Setup SS (ps)          +8.3              +23.9             +31.8             +31.1
+Hold SS / FF (ps)      +24.8 / +9.2      +25.0 / +9.3      +26.1 / +9.5      +24.3 / +8.0
+Shift setup SS (ps)    +24.7             +61.0             -                 +75.1
+IR drop, worst rail    0.59%             0.59%             0.72%             0.64%
+Power (mW)             180.4             180.6             42.6              193.9
+Cell area (um2)        3,022             3,082             9,342             3,019
+=====================  ================  ================  ================  ================
+
+Every figure equals the one of the working runs on the same layouts (run record "IND_OFF on
+fewer masks" and the sections above). The grade's bank passes 28 checks here against 29 in the
+project's checkout, and its top 29 against 30, the difference being the lock check in each.
+
 Not run or not met
 ------------------
 
 * The planned repeater chains on the far-bank and update buses, and the move of the bank's read
   path hold buffer, were not built, because the trial met without them.
-* ``make signoff`` with the release bars from a clean clone, over all seven configurations, was
-  not run in this work.
+* The grade top's whole run with ``--record`` passed every check but ``levels`` (above) and was
+  not repeated; the release run signed the top off with the release bars.
+* Release 1.2's two 9-mask IND_OFF layouts were judged on the default DRC draw only; the
+  further draws of the grade levels and of release 1.1's layouts are counted in the README.
 * The DRC deck runs on sampled windows; the further draws are in the README.

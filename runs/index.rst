@@ -375,6 +375,16 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 0
      - 3,019
+   * - :doc:`013-release-1.2-grade`
+     - b73d330
+     - all seven configurations
+     - make signoff, release, clean clone
+     - 8.3 (top, IND_OFF)
+     - 0
+     - 8.0 (grade top)
+     - 0
+     - 0
+     - -
 
 .. toctree::
    :hidden:
