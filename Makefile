@@ -35,6 +35,7 @@ include flow/spares.mk
 include tools/eco_equiv.mk
 include tools/ind_off.mk
 include flow/grade.mk
+include flow/compact.mk
 include flow/grade_checks.mk
 include tools/grade_checks.mk
 

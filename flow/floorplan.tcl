@@ -58,8 +58,11 @@ if {[llength $banks]} {
     set bank_height [um [$bank getHeight]]
     set west_region [snap $top_west_region $pin_grid]
     set channel [snap $top_channel $pin_grid]
-    set die_width [expr {$west_region + [llength $banks] * $bank_width + ([llength $banks] - 1) * $channel}]
-    set die_height [snap [expr {$bank_height + $top_strip}] [expr {2 * $row_height}]]
+    # Banks stand in rows under the strip, bank 0 at the north-west and the rest in reading order.
+    if {![info exists bank_rows]} { set bank_rows 1 }
+    set bank_columns [expr {int(ceil([llength $banks] / double($bank_rows)))}]
+    set die_width [expr {$west_region + $bank_columns * $bank_width + ($bank_columns - 1) * $channel}]
+    set die_height [snap [expr {$bank_rows * $bank_height + ($bank_rows - 1) * $channel + $top_strip}] [expr {2 * $row_height}]]
 } elseif {[info exists die_outline]} {
     lassign $die_outline die_width die_height
 } else {
@@ -111,18 +114,23 @@ foreach x0 [pair_origins $die_width] {
 }
 if {[llength $remaining]} { error "No room for SRAMs $remaining" }
 
-# Bank row
+# Bank rows
 set position 0
+set bank_grid {}
 foreach name $banks {
-    set x [expr {$west_region + $position * ($bank_width + $channel)}]
+    set column [expr {$position % $bank_columns}]
+    set row [expr {$bank_rows - 1 - $position / $bank_columns}]
+    set x [expr {$west_region + $column * ($bank_width + $channel)}]
+    set y [expr {$row * ($bank_height + $channel)}]
+    dict lappend bank_grid $row $name
     set orientation R0
-    if {$mirror_east_banks && $position >= [llength $banks] / 2} {
+    if {$mirror_east_banks && $column >= $bank_columns / 2} {
         # A mirrored bank's pins land half a track off ours unless it moves west by half a pitch.
         set orientation MY
         set pitch [um [[[$db getTech] findLayer [lindex $pin_ver_layers 0]] getPitch]]
         set x [expr {$x - $pitch / 2}]
     }
-    place_fixed $name $x 0 $orientation $bank_halo
+    place_fixed $name $x $y $orientation $bank_halo
     incr position
 }
 
@@ -132,24 +140,58 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Channels between banks carry wires only: cells placed there would need more tracks out of the
 # channel than its width gives. The taps that tapcell put into them go again, and so do the
 # channel's rows, which would otherwise stand without a tap.
-foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
-    set left_box [[$block findInst $left] getBBox]
-    set right_box [[$block findInst $right] getBBox]
-    set channel_box [list [$left_box xMax] 0 [$right_box xMin] [$left_box yMax]]
+proc clear_channel {channel_box} {
+    global tap_master
+    set block [ord::get_db_block]
+    lassign $channel_box x1 y1 x2 y2
     odb::dbBlockage_create $block {*}$channel_box
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $tap_master} continue
         set box [$inst getBBox]
-        if {[$box xMax] > [lindex $channel_box 0] && [$box xMin] < [lindex $channel_box 2] && [$box yMin] < [lindex $channel_box 3]} {
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
             odb::dbInst_destroy $inst
         }
     }
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] >= [lindex $channel_box 0] && [$box xMax] <= [lindex $channel_box 2] && [$box yMin] < [lindex $channel_box 3]} {
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
             odb::dbRow_destroy $row
         }
     }
+}
+
+foreach row [lsort -integer [dict keys $bank_grid]] {
+    set names [dict get $bank_grid $row]
+    foreach left [lrange $names 0 end-1] right [lrange $names 1 end] {
+        set left_box [[$block findInst $left] getBBox]
+        set right_box [[$block findInst $right] getBBox]
+        clear_channel [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+    }
+}
+
+# A channel between bank rows runs the rows' whole length. The site rows that cross it come
+# from the west region, so they are cut back to the west bank's halo there.
+foreach lower [lrange [lsort -integer [dict keys $bank_grid]] 0 end-1] {
+    set upper [expr {$lower + 1}]
+    set halo [expr {round($bank_halo * $dbu)}]
+    set below [[$block findInst [lindex [dict get $bank_grid $lower] 0]] getBBox]
+    set above [[$block findInst [lindex [dict get $bank_grid $upper] 0]] getBBox]
+    set east [[$block findInst [lindex [dict get $bank_grid $lower] end]] getBBox]
+    set west_end [expr {[$below xMin] - $halo}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [$below yMax] || [$box yMin] >= [$above yMin] || [$box xMin] >= $west_end || [$box xMax] <= $west_end} continue
+        set site [$row getSite]
+        set sites [expr {($west_end - [$box xMin]) / [$site getWidth]}]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orientation [$row getOrient]
+        set direction [$row getDirection]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $origin_x $origin_y $orientation $direction $sites $spacing
+    }
+    clear_channel [list $west_end [$below yMax] [$east xMax] [$above yMin]]
 }
 insert_tiecells TIELOx1_ASAP7_75t_L/L -prefix TIE_ZERO_
 insert_tiecells TIEHIx1_ASAP7_75t_L/H -prefix TIE_ONE_

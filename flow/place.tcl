@@ -26,11 +26,13 @@ if {[info exists placement_regions]} {
         if {[[$inst getMaster] getName] eq $bank_master} { set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}] }
     }
     set halo [expr {round($bank_halo * [$block getDbUnitsPerMicron])}]
+    # A span of four gives the region's bottom and top in um as well; the strip is the default.
     foreach {name span patterns} $placement_regions {
-        lassign $span from to
+        lassign $span from to bottom top
+        set y1 [expr {$bottom eq "" ? $strip_bottom + $halo : round($bottom * [$block getDbUnitsPerMicron])}]
+        set y2 [expr {$top eq "" ? [$die yMax] : round($top * [$block getDbUnitsPerMicron])}]
         set region [odb::dbRegion_create $block $name]
-        odb::dbBox_create $region [expr {round($from * [$die xMax])}] [expr {$strip_bottom + $halo}] \
-            [expr {round($to * [$die xMax])}] [$die yMax]
+        odb::dbBox_create $region [expr {round($from * [$die xMax])}] $y1 [expr {round($to * [$die xMax])}] $y2
         set group [odb::dbGroup_create $region $name]
         set members 0
         foreach inst [$block getInsts] {

@@ -1,0 +1,3 @@
+# Lowland-BTB top, compact derivative, scan shift mode
+
+source [file join [file dirname [info script]] .. btb_top shift.sdc]
