@@ -57,7 +57,7 @@
       "+test=workload +seed=1 +period_ns=0.8",
       "+test=random +seed=2 +period_ns=0.8",
       "+test=random_busy +seed=3 +period_ns=0.8",
-      "+test=reset +seed=3 +period_ns=0.8",
+      "+test=reset +seed=3 +sram_random +period_ns=0.8",
       "+test=epoch +seed=4 +period_ns=0.8",
       "+test=queue +seed=5 +period_ns=0.8",
       "+test=apb +seed=6 +period_ns=0.8",

@@ -76,6 +76,7 @@ module btb_tb;
   real         period_ns;
   int          failures;
   int          failure_limit;
+  bit          sram_random;
   longint      cycles;
   btb_ref_model model;
   event        stepped;
@@ -911,6 +912,32 @@ module btb_tb;
     rst_n = 1;
   endtask
 
+  // Every set after the initial clear
+  // With +sram_random the SRAM model starts every way as a live entry of slot 0, generation 0
+  // and tag RANDOM_START_TAG in both tables' layouts, so these lookups hit any row that the
+  // clear left. The indirect table is read only for a winner of type 3, so its rows are looked
+  // up through one trained indirect branch, with a history for each row that matches the start
+  // entry's tag at that branch's word.
+  localparam logic [11:0] RANDOM_START_TAG = 12'h968;
+
+  task automatic look_up_every_set();
+    logic [41:0] packet = 42'h2a5_1000_003c;
+    int word = 6;
+    logic [7:0] high = indirect_tag(packet, 0) ^ RANDOM_START_TAG[9:2] ^ 8'(word);
+
+    for (int set = 0; set < 256; set++)
+      push_expect({packet_in_set(8'(set), {22'd0, RANDOM_START_TAG}), 4'd0}, 0, 0, EXPECT_MISS,
+                  EXPECT_MISS, 0, 0, -1, "main set after a clear from random contents");
+    wait_fetch_drained();
+
+    train(branch_at(packet, word), 0, 0, 46'h155_5555_5550, 3);
+    wait_updates_done();
+    for (int set = 0; set < 256; set++)
+      push_expect({packet, 4'd0}, 0, {high, 8'(set) ^ packet[7:0] ^ high}, EXPECT_MISS,
+                  EXPECT_MISS, 0, 0, -1, "indirect set after a clear from random contents");
+    wait_quiet();
+  endtask
+
   // Every run starts with a lookup of set 0 held from reset, so it is accepted at F0, and
   // ends its clear with another lookup of set 0.
   task automatic start_core(bit wait_clear = 1);
@@ -928,6 +955,7 @@ module btb_tb;
     push_expect({42'h155_0000_0100, 4'd3}, 1, 0, EXPECT_MISS, EXPECT_MISS, 0, 0, -1,
                 "set 0 after the clear");
     tick();
+    if (sram_random) look_up_every_set();
     figure_from = model.now;
   endtask
 
@@ -2448,11 +2476,13 @@ module btb_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.847;
     if (!$value$plusargs("failure_limit=%d", failure_limit)) failure_limit = 20;
+    sram_random = $test$plusargs("sram_random");
     rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     if (rng == 0) rng = 1;
     model = new(L0_ENTRIES);
     model.trace = $test$plusargs("trace");
     $display("test %s seed %0d clk period %.3f ns", test_name, seed, period_ns);
+    if (sram_random) $display("SRAMs start from random contents");
 
     // the clk period is split to whole picoseconds so that it stays exact
     half_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;

@@ -225,7 +225,7 @@
          REG_FINAL_HITS: return final_hits;
 --- a/tb/btb_tb.sv
 +++ b/tb/btb_tb.sv
-@@ -433,6 +433,65 @@
+@@ -434,6 +434,65 @@
      end
    endfunction
  
@@ -291,7 +291,7 @@
    function automatic void core_step();
      core_inputs_t in;
      bit accepted;
-@@ -462,6 +521,7 @@
+@@ -463,6 +522,7 @@
      seen = dut_outputs();
  
      if (model.known) begin
@@ -299,7 +299,7 @@
        compare_outputs();
        if (model.errors > 0) begin
          fail($sformatf("model assertion: %s", model.last_error));
-@@ -546,7 +606,12 @@
+@@ -547,7 +607,12 @@
    function automatic void apply_write(apb_request_t request);
      int index = register_index(request.addr);
      case (index)
@@ -313,7 +313,7 @@
        REG_SLOT_SEL:   if (request.strb[0]) model.slot_sel = request.data[4:0];
        REG_LOOKUPS:    model.lookups = 0;
        REG_FINAL_HITS: model.final_hits = 0;
-@@ -642,6 +707,11 @@
+@@ -643,6 +708,11 @@
    function automatic void apb_start();
      if (apb_queue.size() == 0 || !apb_rst_n) return;
      apb_current = apb_queue.pop_front();
@@ -325,7 +325,7 @@
      apb_psel = 1;
      apb_penable = 0;
      apb_pwrite = apb_current.write;
-@@ -656,6 +726,7 @@
+@@ -657,6 +727,7 @@
  
    function automatic void apb_finish(logic [31:0] data, bit err);
      int slot = apb_current.ticket % 64;
@@ -333,7 +333,7 @@
      apb_result_data[slot] = data;
      apb_result_err[slot] = err;
      apb_finished++;
-@@ -697,6 +768,8 @@
+@@ -698,6 +769,8 @@
            slot_sel_alternative_valid = 1;
            slot_sel_alternative = apb_current.data[4:0];
          end
@@ -342,7 +342,7 @@
          apb_finish(0, 0);
        end
        apb_drive_idle();
-@@ -937,6 +1010,9 @@
+@@ -965,6 +1038,9 @@
      $display("FIGURE cycles %0d", cycles);
      $display("%0d lookups, %0d resolutions, %0d recycles, %0d APB accesses checked",
               lookups_seen, updates_seen, acks_seen, apb_checked);
@@ -352,7 +352,7 @@
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures", failures);
      $finish;
-@@ -1771,13 +1847,13 @@
+@@ -1799,13 +1875,13 @@
  
      // CTRL and its strobe
      apb_expect_value(12'h004, 0, "CTRL after reset");
@@ -369,7 +369,7 @@
      apb_expect_value(12'h007, 0, "CTRL cleared");
  
      // SLOT_SEL and its strobe
-@@ -2388,6 +2464,350 @@
+@@ -2416,6 +2492,350 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -720,7 +720,7 @@
    // run
  
    initial begin
-@@ -2443,6 +2863,11 @@
+@@ -2471,6 +2891,11 @@
      apb_checked = 0;
      slot_sel_alternative_valid = 0;
      slot_sel_alternative = 0;
@@ -732,7 +732,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2493,6 +2918,13 @@
+@@ -2523,6 +2948,13 @@
        "fill_race":  test_fill_race();
        "scrub_loop": test_scrub_loop();
        "far_branch": test_far_branch();
