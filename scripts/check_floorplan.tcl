@@ -80,7 +80,10 @@ proc layer_level {name} {
 }
 
 # Limits of the level
-set limits_file [file join [file dirname [info script]] .. signoff $design.limits.toml]
+# LEVEL names a level whose limits differ from its design's, such as the compact derivative.
+set level $design
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} { set level $::env(LEVEL) }
+set limits_file [file join [file dirname [info script]] .. signoff $level.limits.toml]
 set limits [open $limits_file]
 set text [read $limits]
 close $limits
@@ -88,6 +91,11 @@ if {![regexp {top_layer\s*=\s*"(M[0-9])"} $text -> limit_layer] ||
     ![regexp {top_supply_layer\s*=\s*"(M[0-9])"} $text -> limit_supply_layer]} {
     error "No routing layers in $limits_file"
 }
+set max_die_area ""
+foreach table [split [string map {"\n\[" \x01} $text] \x01] {
+    if {[regexp {\nfigure\s*=\s*"die_area_um2"} $table]} { regexp {\nmax\s*=\s*([0-9.]+)} $table -> max_die_area }
+}
+if {$max_die_area eq ""} { error "No die area goal in $limits_file" }
 
 # Macros
 set srams {}
@@ -135,24 +143,68 @@ set share [expr {100.0 * $slvt / max(1, [llength $cells])}]
 verdict slvt_share [expr {[llength $cells] > 0 && $share <= $max_slvt_share}] \
     [format "%.1f%% of %d cells are SLVT, at most %.1f%%" $share [llength $cells] $max_slvt_share]
 
-# Channels and outline
+# Outline
 lassign [box $die] die_x1 die_y1 die_x2 die_y2
 set die_width [expr {$die_x2 - $die_x1}]
 set die_height [expr {$die_y2 - $die_y1}]
+set die_area [expr {$die_width * $die_height}]
+verdict die_area [expr {$die_area <= $max_die_area}] \
+    [format "outline %.3f x %.3f um, %.1f um2, at most %s from [file tail $limits_file]" $die_width $die_height $die_area $max_die_area]
+
+set bounds {}
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+set aspect_ok 1
+if {[info exists min_aspect]} {
+    lappend bounds "at least $min_aspect"
+    if {$aspect < $min_aspect} { set aspect_ok 0 }
+}
+if {[info exists max_aspect]} {
+    lappend bounds "at most $max_aspect"
+    if {$aspect > $max_aspect} { set aspect_ok 0 }
+}
+if {[llength $bounds]} {
+    verdict aspect $aspect_ok [format "aspect %.2f, %s" $aspect [join $bounds " and "]]
+}
+
+# Channels
+# Banks that share a south edge form a row. Neighbours in a row, and neighbouring rows, must
+# stand apart by a channel wider than 0 and at most max_channel, and the lowest row stands on
+# the south edge.
 if {[llength $banks]} {
-    set row [lsort -real -index 0 [lmap name $banks { box [[$block findInst $name] getBBox] }]]
-    set widths {}
-    set flush 1
-    for {set i 0} {$i < [llength $row]} {incr i} {
-        if {abs([lindex $row $i 1] - $die_y1) > 1e-6} { set flush 0 }
-        if {$i > 0} { lappend widths [format %.3f [expr {[lindex $row $i 0] - [lindex $row $i-1 2]}]] }
+    set rows [dict create]
+    foreach name $banks {
+        set bank [box [[$block findInst $name] getBBox]]
+        dict lappend rows [format %.3f [lindex $bank 1]] $bank
     }
-    set widest [tcl::mathfunc::max {*}$widths]
-    set narrowest [tcl::mathfunc::min {*}$widths]
-    verdict channels [expr {$widest <= $max_channel && $narrowest > 0 && $flush}] \
-        "channels $widths um between banks in a row on the south edge, at most $max_channel"
-    set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
-    verdict aspect [expr {$aspect >= $min_aspect}] [format "outline %.3f x %.3f um, aspect %.2f, at least %.1f" $die_width $die_height $aspect $min_aspect]
+    set wanted_rows [expr {[info exists bank_rows] ? $bank_rows : 1}]
+    set faults {}
+    set in_rows {}
+    set between_rows {}
+    set below {}
+    foreach bottom [lsort -real [dict keys $rows]] {
+        set row [lsort -real -index 0 [dict get $rows $bottom]]
+        for {set i 1} {$i < [llength $row]} {incr i} {
+            set width [format %.3f [expr {[lindex $row $i 0] - [lindex $row $i-1 2]}]]
+            lappend in_rows $width
+            if {$width <= 0 || $width > $max_channel} { lappend faults "$width um between banks in the row at $bottom um" }
+        }
+        if {[llength $below]} {
+            set top_of_below [tcl::mathfunc::max {*}[lmap bank $below { lindex $bank 3 }]]
+            set width [format %.3f [expr {$bottom - $top_of_below}]]
+            lappend between_rows $width
+            if {$width <= 0 || $width > $max_channel} { lappend faults "$width um under the row at $bottom um" }
+        } elseif {abs($bottom - $die_y1) > 1e-6} {
+            lappend faults "the lowest row stands $bottom um above the south edge"
+        }
+        set below $row
+    }
+    set rows_text "[dict size $rows] [expr {[dict size $rows] == 1 ? "row" : "rows"}]"
+    if {[dict size $rows] != $wanted_rows} { lappend faults "the banks stand in $rows_text, not $wanted_rows" }
+    set detail "[llength $banks] banks in $rows_text, channels [join $in_rows { }] um in a row"
+    if {[llength $between_rows]} { append detail " and [join $between_rows { }] um between them" }
+    append detail ", at most $max_channel"
+    if {[llength $faults]} { set detail "[listing $faults]; $detail" }
+    verdict channels [expr {![llength $faults]}] $detail
 }
 
 # SRAM pairs
@@ -170,17 +222,25 @@ foreach {west east} $srams {
     if {abs($corridor - $sram_corridor) > 0.5} { lappend faults [format "corridor of %.2f um between $west and $east" $corridor] }
 }
 if {[llength $srams] % 2} { lappend faults "[llength $srams] SRAMs do not form pairs" }
-if {[llength $banks] && $mirror_east_banks} {
-    set position 0
-    foreach name $banks {
-        set wanted [expr {$position >= [llength $banks] / 2 ? "MY" : "R0"}]
-        set orient [[$block findInst $name] getOrient]
-        if {$orient ne $wanted} { lappend faults "$name is $orient, not $wanted" }
-        incr position
-    }
-}
 verdict sram_orientation [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [listing $faults] : "[llength $srams] SRAMs in [expr {[llength $srams] / 2}] facing pairs"}]
+
+# Bank orientation
+# With mirror_east_banks, the banks east of the middle of the bank field are mirrored (MY).
+if {[llength $banks]} {
+    set boxes [lmap name $banks { box [[$block findInst $name] getBBox] }]
+    set middle [expr {([tcl::mathfunc::min {*}[lmap bank $boxes { lindex $bank 0 }]] +
+        [tcl::mathfunc::max {*}[lmap bank $boxes { lindex $bank 2 }]]) / 2}]
+    set faults {}
+    foreach name $banks bank $boxes {
+        set east [expr {([lindex $bank 0] + [lindex $bank 2]) / 2 > $middle}]
+        set wanted [expr {$mirror_east_banks && $east ? "MY" : "R0"}]
+        set orient [[$block findInst $name] getOrient]
+        if {$orient ne $wanted} { lappend faults "$name is $orient, not $wanted" }
+    }
+    verdict bank_orientation [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [listing $faults] : "[llength $banks] banks, [expr {$mirror_east_banks ? "the east ones in MY" : "all in R0"}]"}]
+}
 
 # Keep-outs
 set faults {}
@@ -207,6 +267,21 @@ verdict keepouts [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [listing $faults] : "[llength [concat $srams $banks]] macros with halos, no rows or cells inside"}]
 
 # Pin sides
+# The top's pins are held to the specification's edges: fetch and prediction in the middle third
+# of the north edge, the update bus and slot port in the west third of the south edge, and APB,
+# scan, clocks and resets on the west edge. The I/O ECO revision takes the update bus to the
+# east third. The bank's pins keep to its own rules.
+if {[llength $banks]} {
+    set third [expr {1.0 / 3}]
+    set pin_rules [list \
+        top $third [expr {2 * $third}] {fetch_* pred_*} \
+        bottom 0.0 $third {upd_* slot_*} \
+        left 0.0 1.0 {apb_* scan_* rst_n apb_rst_n test_mode}]
+    if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {
+        set pin_rules [linsert $pin_rules 0 bottom [expr {2 * $third}] 1.0 {upd_*}]
+    }
+}
+
 proc pin_rule {name} {
     global pin_rules clock_port clock_side
     if {$name eq $clock_port} { return [list $clock_side 0.0 1.0] }
