@@ -685,3 +685,72 @@ handoff-1g25                   hand-off check passes at both levels             
 The scan time is mostly the simulator's build of the flat netlists. The whole sign-off runs of
 the grade are not among these checks. ``make signoff`` runs them after the 1.18 GHz
 configurations.
+
+Compact derivative
+------------------
+
+The compact derivative (``btb_top_compact``) is the top with the patched RTL in two bank rows
+of two, around four copies of the unchanged 1.18 GHz bank. It is checked with the same scripts
+as the other tops, on its own routed layout. ``make check-compact`` runs every check in the
+table below, goes on past a failure and names the checks that failed. Scan shift, the reset
+bench and flat timing put the 1.18 GHz bank's routed netlist in each bank (flat timing also its
+SPEF), the equivalence is with the patched copy of the RTL, and the flat run reads the
+derivative's mode files. Spare coverage holds the derivative to the top's plan, with e0 to e3
+as the clusters without flops, since its strip ends at e3.
+
+The floorplan check knows the derivative by its settings and by the level, which selects its
+limits file (signoff/btb_top_compact.limits.toml). It judges every top as follows:
+
+=================  ===================================================================
+Item               Rule
+=================  ===================================================================
+die_area           outline area at most the level's ``die_area_um2`` goal
+aspect             long edge over short at least ``min_aspect`` and at most
+                   ``max_aspect``, where the settings give them (derivative: at most 2)
+channels           banks sharing a south edge form a row, the lowest row on the south
+                   edge and as many rows as ``bank_rows`` says; every gap between
+                   neighbours in a row and between neighbouring rows wider than 0 and
+                   at most 12 um
+bank_orientation   every bank in R0, or the east half in MY with ``mirror_east_banks``
+pin_sides          fetch and prediction in the middle third of the north edge, update
+                   bus and slot port in the west third of the south edge (the I/O ECO
+                   revision's update bus in the east third), APB, scan, clocks and
+                   resets on the west edge
+routing_layers     signals up to M7 and only M7 over a bank, supply pins on M9
+=================  ===================================================================
+
+``make check-floorplan-compact-bad`` moves the north row of a placed derivative up until
+36 um separate the rows (``tests/cases/floorplan/raise_north_row.tcl``). The north banks then
+cover the strip's rows and cells, so the target passes only when the check fails on exactly
+the channels, with the 36 um gap named, and the keep-outs:
+
+.. code-block:: text
+
+   FAIL channels: 36.000 um under the row at 149.940 um; 4 banks in 2 rows, channels 8.208
+   8.208 um in a row and 36.000 um between them, at most 12.0
+
+Results on a working build of the derivative after commit b274234, with its strip relays in
+progress (route DEF 374ec4b5), copied aside so that the layout stayed the same through the
+whole run, four threads:
+
+=============================  ======================================================  ======
+Target                         Result                                                  Time
+=============================  ======================================================  ======
+check-floorplan-route-compact  9 items pass; aspect 1.82, channels 8.208 um both ways, 26 s
+                               128,922.9 um2, SLVT 4.4%
+check-route-compact            0 overflow and 0 router violations                      1 s
+check-slack-compact            +16.9 ps setup, +9.7 ps hold                            1 s
+check-scan-compact             top 4 chains of at most 1,037 flops, all 36 shift       6 min
+                               through its ports
+check-spares-compact           **fails**: 26 clusters and 2.23% of cells pass, but     8 s
+                               ``rebuffer5387`` at the west edge lies 50.02 um from
+                               cluster apb0 (50)
+reset-sim-compact              every control output known from edge ``j+2``            5 s
+flat-timing-compact            func +14.5 ps at SS, hold +5.3 ps at FF; shift +122.7   78 s
+                               ps at SS; no failing endpoint
+equiv-btb_top_compact          EQUIVALENT, with the patched RTL                        10 s
+=============================  ======================================================  ======
+
+The spare miss is open. On an earlier build (route DEF 6a589575) the same check missed by 0.68
+um at the same place on the west edge, and ``check-route-compact`` failed on a global-route
+overflow of 2. The layout is still changing, so these figures hold for DEF 374ec4b5 alone.
