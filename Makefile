@@ -38,6 +38,8 @@ include flow/grade.mk
 include flow/compact.mk
 include flow/grade_checks.mk
 include tools/grade_checks.mk
+include flow/compact_checks.mk
+include tools/compact_checks.mk
 
 # IND_OFF in metal on both revisions, with the flow's slack of each result
 .PHONY: eco-ind-off check-eco-metal-bad check-slack-ind-off
@@ -50,8 +52,8 @@ check-slack-ind-off: $(ECO_METAL_BASE_DIR)/eco/btb_top.odb $(ECO_METAL_ECO_DIR)/
 # Every level from the RTL to GDS, the I/O ECO revision on the base, IND_OFF in metal on both,
 # the patched copy of the RTL and its synthesis, the 1.25 GHz grade, and the hand-off views of
 # the two shipping results and of the grade, then the sign-off command for each configuration
-# (a bank before its top, since the top's runs need its pass) and the project's own checks.
-# Each step runs even when one before it failed, and the target fails at the end if any did.
+# and the project's own checks, side by side as flow/signoff.mk schedules them. Each step runs
+# even when another failed, and the target fails at the end if any did.
 SIGNOFF := signoff
 SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco btb_top_ind_off btb_top_eco_ind_off btb_bank_1g25 btb_top_1g25
 SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing \
@@ -59,17 +61,8 @@ SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset
 	flat-timing-ind-off flat-timing-eco-ind-off sim-ind-off equiv-btb_top_ind_off equiv-ind-off-metal check-slack-ind-off \
 	$(GRADE_CHECKS)
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
+include flow/signoff.mk
 
 .PHONY: signoff
 signoff: route eco eco-ind-off route-1g25 handoff handoff-1g25 netlist-btb_top synth-btb_top_ind_off
-	@mkdir -p $(dir $(SIGNOFF_LOG)) && : > $(SIGNOFF_LOG)
-	@for config in $(SIGNOFF_CONFIGS); do \
-		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS); \
-		echo "signoff $$config exit $$?" >> $(SIGNOFF_LOG); \
-	done
-	@for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check; \
-		echo "$$check exit $$?" >> $(SIGNOFF_LOG); \
-	done
-	@cat $(SIGNOFF_LOG)
-	@! grep -qv " exit 0$$" $(SIGNOFF_LOG)
+	$(signoff_schedule)

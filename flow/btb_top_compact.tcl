@@ -26,8 +26,9 @@ set placement_regions {
 # The pins go where the core's floorplan wants them: fetch request and prediction in the middle
 # third of the north edge, around the hub; update bus and slot port at the west end of the
 # south edge, under the west region; APB, scan, resets and test mode on the west edge above
-# the indirect SRAMs, whose obstructions cover M4 there.
-unset pin_order
+# the indirect SRAMs, whose obstructions cover M4 there. The first routed layout placed them
+# within the spans below, and its pin order is the derivative's since.
+set pin_order pins/btb_top_compact.pins
 set pin_rules {
     top 0.50 0.66 {fetch_* pred_*}
     bottom 0.0 0.14 {upd_* slot_*}
@@ -35,7 +36,7 @@ set pin_rules {
 }
 
 # Spare clusters, name and point in um
-# The west region gets ten: in the indirect SRAMs' corridor, in the column beside bank 2, above
+# The west region gets eleven: in the indirect SRAMs' corridor, in the column beside bank 2, above
 # the SRAMs by the indirect result and the port registers, and among the APB registers. The strip
 # gets one every 30 um from its west end. Over bank 1's east half the strip holds no register,
 # so those clusters hold logic only, as east of the base's hub.
@@ -50,6 +51,7 @@ set spare_clusters {
     port1 50.0 140.0
     apb0 14.0 185.0
     apb1 50.0 185.0
+    apb2 14.0 222.0
     s0 20.0 251.0
     s1 50.0 251.0
     s2 90.0 251.0
@@ -68,3 +70,15 @@ set spare_clusters {
     e3 475.0 251.0
 }
 set spare_clusters_without_flops {e0 e1 e2 e3}
+
+# Relays
+# The south row's outputs cross the north banks on M7 before they can reach the strip, about
+# 124 um, and the bank's output cells are sized for the short wires of a bank under the strip.
+# In the first trial, with the first buffers in the strip, 48 of the 220 outputs of the south
+# banks passed the 320 ps slew limit at the slow corner, up to 464 ps with about 17 fF on a
+# 125 um net. The channel between the rows therefore keeps its rows over each south bank, and
+# each output gets a relay there, straight above its pin, which then drives the M7 run.
+set channel_relay_rows 1
+set relay_outputs {u_bank2 u_bank3}
+set relay_rows 4
+set relay_buffer BUFx8_ASAP7_75t_R

@@ -30,3 +30,7 @@ $(eval $(call stitch_rules,btb_top_compact))
 .PHONY: place-compact route-compact
 place-compact: report-btb_bank report-btb_top_compact abstract-btb_bank
 route-compact: route-btb_top_compact abstract-btb_bank
+
+# Spare plan: the top's, with the four clusters east of the hub holding logic only
+$(foreach figure,CLUSTERS DISTANCE AREA_SHARE CELL_SHARE MIX,$(eval SPARE_$(figure)_btb_top_compact := $(SPARE_$(figure)_btb_top)))
+SPARE_LOGIC_ONLY_btb_top_compact := e0 e1 e2 e3

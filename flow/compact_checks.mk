@@ -52,9 +52,8 @@ check-scan-compact: $(SCAN_NETLIST_btb_bank) $(SCAN_NETLIST_btb_top_compact) $(c
 	@$(call scan_shift,btb_top_compact,$(SCAN_NETLIST_btb_top_compact),$(COMPACT_DIR)/scan_shift,$(SCAN_NETLIST_btb_bank))
 
 # Spare coverage against the top's plan
-# The derivative's strip ends at cluster e3, so the plan's logic-only clusters stop there.
+# The plan is the top's, with its own logic-only clusters (flow/compact.mk).
 .PHONY: check-spares-compact
-check-spares-compact: SPARE_LOGIC_ONLY_btb_top := e0 e1 e2 e3
 check-spares-compact: $(COMPACT_DIR)/route/btb_top_compact.def $(BLOCK_LEFS_btb_top_compact)
 	@$(call spares_check,btb_top_compact,$<)
 

@@ -170,7 +170,8 @@ foreach row [lsort -integer [dict keys $bank_grid]] {
 }
 
 # A channel between bank rows runs the rows' whole length. The site rows that cross it come
-# from the west region, so they are cut back to the west bank's halo there.
+# from the west region, so they are cut back to the west bank's halo there. A level that
+# relays the lower row's outputs keeps the rows over each lower bank for the relays alone.
 foreach lower [lrange [lsort -integer [dict keys $bank_grid]] 0 end-1] {
     set upper [expr {$lower + 1}]
     set halo [expr {round($bank_halo * $dbu)}]
@@ -178,20 +179,48 @@ foreach lower [lrange [lsort -integer [dict keys $bank_grid]] 0 end-1] {
     set above [[$block findInst [lindex [dict get $bank_grid $upper] 0]] getBBox]
     set east [[$block findInst [lindex [dict get $bank_grid $lower] end]] getBBox]
     set west_end [expr {[$below xMin] - $halo}]
+    set spans [list [list 0 $west_end]]
+    set gaps {}
+    set gap_start $west_end
+    if {[info exists channel_relay_rows] && $channel_relay_rows} {
+        foreach name [dict get $bank_grid $lower] {
+            set bank_box [[$block findInst $name] getBBox]
+            lappend spans [list [$bank_box xMin] [$bank_box xMax]]
+            lappend gaps [list $gap_start [$bank_box xMin]]
+            set gap_start [$bank_box xMax]
+        }
+        if {$gap_start < [$east xMax]} { lappend gaps [list $gap_start [$east xMax]] }
+    } else {
+        lappend gaps [list $west_end [$east xMax]]
+    }
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMax] <= [$below yMax] || [$box yMin] >= [$above yMin] || [$box xMin] >= $west_end || [$box xMax] <= $west_end} continue
         set site [$row getSite]
-        set sites [expr {($west_end - [$box xMin]) / [$site getWidth]}]
-        lassign [$row getOrigin] origin_x origin_y
         set name [$row getName]
         set orientation [$row getOrient]
         set direction [$row getDirection]
         set spacing [$row getSpacing]
+        set origin_y [lindex [$row getOrigin] 1]
+        set row_start [$box xMin]
+        set row_end [$box xMax]
         odb::dbRow_destroy $row
-        odb::dbRow_create $block $name $site $origin_x $origin_y $orientation $direction $sites $spacing
+        set piece 0
+        foreach span $spans {
+            lassign $span from to
+            set from [expr {max($from, $row_start)}]
+            set to [expr {min($to, $row_end)}]
+            set sites [expr {($to - $from) / [$site getWidth]}]
+            if {$sites <= 0} continue
+            set piece_name [expr {$piece ? "${name}_$piece" : $name}]
+            odb::dbRow_create $block $piece_name $site $from $origin_y $orientation $direction $sites $spacing
+            incr piece
+        }
     }
-    clear_channel [list $west_end [$below yMax] [$east xMax] [$above yMin]]
+    foreach gap $gaps {
+        lassign $gap from to
+        clear_channel [list $from [$below yMax] $to [$above yMin]]
+    }
 }
 insert_tiecells TIELOx1_ASAP7_75t_L/L -prefix TIE_ZERO_
 insert_tiecells TIEHIx1_ASAP7_75t_L/H -prefix TIE_ONE_

@@ -119,7 +119,7 @@ place: $(foreach level,$(LEVELS),report-$(level)) abstract-btb_bank
 # Floorplan check
 # $(call floorplan_check,LEVEL,DEF)
 # PIN_ORDER holds the top to another revision's pin-order file, such as pins/btb_top_eco.pins.
-floorplan_check = DESIGN_NAME=$(call design_of,$(1)) $(LEVEL_ENV_$(1)) DEF_FILE=$(2) PIN_ORDER="$(PIN_ORDER)" ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+floorplan_check = LEVEL=$(1) DESIGN_NAME=$(call design_of,$(1)) $(LEVEL_ENV_$(1)) DEF_FILE=$(2) PIN_ORDER="$(PIN_ORDER)" ADDITIONAL_LEFS="$(BLOCK_LEFS_$(1))" $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).def)

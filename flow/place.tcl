@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 unset_dont_use [lmap twin [dict values $scan_twins] { string cat $twin _ASAP7_75t_* }]
 
+# Relay buffers
+if {[info exists relay_outputs]} {
+    source [file join [file dirname [info script]] relays.tcl]
+}
+
 # Placement regions
 # The request bus fans out to all four banks and their results meet at one select, so the
 # registers at both ends must sit halfway along the strip, while the update and slot ports'
@@ -48,7 +53,8 @@ if {[info exists placement_regions]} {
         puts "Region $name: $members instances"
     }
     global_placement -density $place_density
-    foreach region [$block getRegions] {
+    foreach {name span patterns} $placement_regions {
+        set region [$block findRegion $name]
         foreach group [$region getGroups] { odb::dbGroup_destroy $group }
         odb::dbRegion_destroy $region
     }

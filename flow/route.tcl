@@ -34,6 +34,19 @@ puts "Router violations: $violations"
 
 # Fill
 # Fill cells alone go in behind the router, since decap cells can break spacing to the wires.
+# Blockages that cover site rows kept other cells out of them until now, and give way here,
+# since the fill must cover every site.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+            odb::dbBlockage_destroy $blockage
+            break
+        }
+    }
+}
 filler_placement $fill_cells
 check_placement
 save_stage

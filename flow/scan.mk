@@ -1,11 +1,11 @@
 # Scan chains: stitching checks and the shift simulation
 
-# The spares are placed and the chains stitched inside the placement stage, so both scripts are
-# among its inputs.
+# The relays and spares are placed and the chains stitched inside the placement stage, so their
+# scripts are among its inputs.
 scan_report = $(BUILD)/$(1)/place/scan_chains.rpt
 
 define stitch_rules
-$(call stamp_rule,$(BUILD)/$(1)/stamps/stitch,flow/spares.tcl flow/stitch.tcl)
+$(call stamp_rule,$(BUILD)/$(1)/stamps/stitch,flow/spares.tcl flow/stitch.tcl flow/relays.tcl)
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/stamps/stitch
 $(call scan_report,$(1)): $(BUILD)/$(1)/place/$(1).odb ;
 endef

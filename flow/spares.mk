@@ -18,8 +18,8 @@ SPARE_LOGIC_ONLY_btb_top := e0 e1 e2 e3 e4
 SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # $(call spares_check,LEVEL,DEF)
-# A level of another speed grade is held to its design's plan.
-spare_plan = $(SPARE_$(1)_$(call design_of,$(2)))
+# A level of another speed grade is held to its design's plan, unless it has a plan of its own.
+spare_plan = $(or $(SPARE_$(1)_$(2)),$(SPARE_$(1)_$(call design_of,$(2))))
 spares_check = $(TCLSH) scripts/check_spares.tcl $(1) $(2) -clusters $(call spare_plan,CLUSTERS,$(1)) \
 	-distance $(call spare_plan,DISTANCE,$(1)) -area-share $(call spare_plan,AREA_SHARE,$(1)) \
 	-cell-share $(call spare_plan,CELL_SHARE,$(1)) -mix '$(call spare_plan,MIX,$(1))' \

@@ -43,7 +43,7 @@ set entries [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary
 # File
 set sha [lindex [exec sha256sum $::env(DEF_FILE)] 0]
 set channel [open $::env(OUT_FILE) w]
-puts $channel "# $design pin order, $revision revision, taken from the signed-off layout by scripts/write_pin_order.tcl"
+puts $channel "# $design pin order, $revision revision, taken from a routed layout by scripts/write_pin_order.tcl"
 puts $channel "# Routed DEF sha256 $sha"
 puts $channel "# EDGE OFFSET_UM LAYER PIN WIDTH_UM DEPTH_UM"
 foreach entry $entries {
