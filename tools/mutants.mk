@@ -6,16 +6,27 @@ MUTANT_BENCH_FILES := $(shell cat tb/btb_tb.f 2>/dev/null)
 MUTANT_EQUIV_BUDGET_S ?= 3600
 
 # Mutants that a bench run must catch, with the runs that do
-MUTANT_CAUGHT := l0_entry15_data_clock
+# clear_row_bit2 was drawn on the 1.25 GHz grade's top. Its second run is the same without the
+# random start, which passes on it at that period.
+MUTANT_CAUGHT := l0_entry15_data_clock clear_row_bit2
 MUTANT_RUNS_l0_entry15_data_clock := test=review,seed=7
+MUTANT_RUNS_clear_row_bit2 := test=reset,seed=3,sram_random,period_ns=0.8 test=reset,seed=3,period_ns=0.8
 
-# Mutants to prove equivalent, with the levels they are compared at and the runs that come
-# closest to showing them
+# Mutants that no bench run can catch, each with the proofs that show it, and the runs that
+# come closest. A proof is a rewrite compared with the RTL in a view (below): the mutant
+# itself, or an equivalent rewrite that a step of the argument needs.
 MUTANT_EQUIV := l0_first0_target_bit23 maint_insert_way6
-MUTANT_LEVELS_l0_first0_target_bit23 := btb_bank btb_top
-MUTANT_LEVELS_maint_insert_way6 := btb_bank
+MUTANT_PROOFS_l0_first0_target_bit23 := l0_first0_target_bit23@bank_early_cleared \
+	select_early_masked@top_bank_boxed
+MUTANT_PROOFS_maint_insert_way6 := maint_insert_way6@bank_type0_written_as_zero \
+	main_type0_read_as_zero@bank_type0_written_as_zero
 MUTANT_RUNS_l0_first0_target_bit23 := test=review,seed=7 test=queue,seed=5
 MUTANT_RUNS_maint_insert_way6 := test=queue,seed=5
+
+# Comparisons that must end in a difference: the mutants without a view's mask, and the top's
+# rewrite with each bank's early data masked by another bank's hit
+MUTANT_REFUSED := l0_first0_target_bit23@btb_bank maint_insert_way6@btb_bank \
+	select_early_masked_wrong_hit@top_bank_boxed
 
 # An equivalent rewrite of the select that l0_first0_target_bit23 changes, which the
 # equivalence check must prove
@@ -60,34 +71,78 @@ mutant-bench: $(foreach name,$(MUTANT_CAUGHT),mutant-bench-$(name))
 		echo "mutant-bench: $$name caught"; \
 	done
 
-# Equivalence
-# The reference is the RTL as it stands and the candidate the mutated RTL, synthesized flat.
+# Views of the equivalence check
+# The reference is the RTL as it stands and the candidate the rewritten RTL, synthesized flat
+# unless a view keeps blocks as boxes. A view's files go to both sides: a wrapper that becomes
+# the top, or a module that replaces the RTL's own of the same name.
+# A view's patches are applied to both sides, after the mutant's.
+#   btb_bank, btb_top            the level as it stands
+#   bank_early_masked            the bank in a wrapper that gives early_target as 0 while
+#                                early_hit is 0; the check finds no relation between the
+#                                registers there, so no proof uses it
+#   bank_early_cleared           the bank with the L0's early type and target registers taking
+#                                0 in a cycle without a hit
+#   bank_type0_written_as_zero   the bank with each main-table way of type 0 written to its
+#                                SRAM as 0
+#   top_bank_boxed               the top with the banks as boxes, compared at their pins
+MUTANT_VIEW_LEVEL_btb_bank := btb_bank
+MUTANT_VIEW_LEVEL_btb_top := btb_top
+MUTANT_VIEW_LEVEL_bank_early_masked := btb_bank
+MUTANT_VIEW_TOP_bank_early_masked := btb_bank_early_masked
+MUTANT_VIEW_FILES_bank_early_masked := $(MUTANT_CASES)/btb_bank_early_masked.sv
+MUTANT_VIEW_LEVEL_bank_early_cleared := btb_bank
+MUTANT_VIEW_PATCHES_bank_early_cleared := $(MUTANT_CASES)/l0_early_cleared_without_hit.patch
+MUTANT_VIEW_LEVEL_bank_type0_written_as_zero := btb_bank
+MUTANT_VIEW_REPLACED_bank_type0_written_as_zero := rtl/common/btb_sram_256x128.sv
+MUTANT_VIEW_FILES_bank_type0_written_as_zero := $(MUTANT_CASES)/btb_sram_type0_written_as_zero.sv
+MUTANT_VIEW_LEVEL_top_bank_boxed := btb_top
+MUTANT_VIEW_BLACKBOX_top_bank_boxed := btb_bank
+
 MUTANT_CLOCKS_btb_bank := clk
 MUTANT_CLOCKS_btb_top := clk apb_clk
 
 mutant-equiv-%: MUTANT_NAME = $(firstword $(subst @, ,$*))
-mutant-equiv-%: MUTANT_LEVEL = $(lastword $(subst @, ,$*))
+mutant-equiv-%: MUTANT_VIEW = $(lastword $(subst @, ,$*))
+mutant-equiv-%: MUTANT_LEVEL = $(MUTANT_VIEW_LEVEL_$(MUTANT_VIEW))
 mutant-equiv-%:
+	@[ -n "$(MUTANT_LEVEL)" ] || { echo "mutant-equiv-$*: no view $(MUTANT_VIEW)"; exit 1; }
 	@$(MAKE) --no-print-directory $(MUTANT_DIR)/$(MUTANT_NAME)/patched
 	@SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" TCLSH="$(TCLSH)" THREADS=$(THREADS) LIBERTY="$(LIBERTY_SLOW)" \
-		RTL="$(SYNTH_RTL_$(MUTANT_LEVEL))" CLOCKS="$(MUTANT_CLOCKS_$(MUTANT_LEVEL))" \
-		BUDGET_S=$(MUTANT_EQUIV_BUDGET_S) MUTANT_DIR=$(MUTANT_DIR) \
-		tools/mutant_equiv.sh $(MUTANT_NAME) $(MUTANT_LEVEL)
+		RTL="$(filter-out $(MUTANT_VIEW_REPLACED_$(MUTANT_VIEW)),$(SYNTH_RTL_$(MUTANT_LEVEL)))" \
+		EXTRA="$(MUTANT_VIEW_FILES_$(MUTANT_VIEW))" BLACKBOX="$(MUTANT_VIEW_BLACKBOX_$(MUTANT_VIEW))" \
+		VIEW_PATCHES="$(MUTANT_VIEW_PATCHES_$(MUTANT_VIEW))" \
+		TOP=$(or $(MUTANT_VIEW_TOP_$(MUTANT_VIEW)),$(MUTANT_LEVEL)) SDC=constraints/$(MUTANT_LEVEL)/func.sdc \
+		CLOCKS="$(MUTANT_CLOCKS_$(MUTANT_LEVEL))" BUDGET_S=$(MUTANT_EQUIV_BUDGET_S) MUTANT_DIR=$(MUTANT_DIR) \
+		tools/mutant_equiv.sh $(MUTANT_NAME) $(MUTANT_VIEW)
 
-# Every level is tried, and a mutant is equivalent when one level proves it. Anything else,
-# a run out of time or one that could not run among them, fails the target.
+# A comparison that must find the difference passes only on the checker's answer 1, not equal.
+# No answer, or a check that could not run, fails it.
+mutant-refused-%:
+	@$(MAKE) --no-print-directory mutant-equiv-$* || true
+	@status=$$(cat $(MUTANT_DIR)/$(subst @,/,$*)/exit 2>/dev/null); \
+		if [ "$$status" = 1 ]; then echo "mutant-refused-$*: not equal, as it must be"; \
+		else echo "mutant-refused-$*: exit $${status:-none} against the RTL, 1 wanted"; exit 1; fi
+
+# A mutant is proved when every proof in its list passes, and each comparison of
+# MUTANT_REFUSED must still find its difference. Anything else, a run out of time or one that
+# could not run among them, fails the target.
 .PHONY: mutant-equiv
 mutant-equiv:
 	@mkdir -p $(MUTANT_DIR) && rm -f $(MUTANT_DIR)/equiv.txt.new
 	@for name in $(MUTANT_EQUIV); do \
-		proved=0; \
-		for pair in $(foreach name,$(MUTANT_EQUIV),$(addprefix $(name)@,$(MUTANT_LEVELS_$(name)))); do \
-			case $$pair in $$name@*) $(MAKE) --no-print-directory mutant-equiv-$$pair && proved=1;; esac; \
+		proved=1; \
+		for proof in $(foreach name,$(MUTANT_EQUIV),$(addprefix $(name):,$(MUTANT_PROOFS_$(name)))); do \
+			case $$proof in $$name:*) $(MAKE) --no-print-directory mutant-equiv-$${proof#*:} || proved=0;; esac; \
 		done; \
-		echo "mutant-equiv: $$name $$( [ $$proved -eq 1 ] && echo proved equivalent || echo not proved)" >> $(MUTANT_DIR)/equiv.txt.new; \
+		echo "mutant-equiv: $$name $$( [ $$proved -eq 1 ] && echo proved in every view || echo not proved)" >> $(MUTANT_DIR)/equiv.txt.new; \
+	done
+	@for pair in $(MUTANT_REFUSED); do \
+		$(MAKE) --no-print-directory mutant-refused-$$pair \
+			&& echo "mutant-equiv: $$pair refused" >> $(MUTANT_DIR)/equiv.txt.new \
+			|| echo "mutant-equiv: $$pair not refused" >> $(MUTANT_DIR)/equiv.txt.new; \
 	done
 	@mv $(MUTANT_DIR)/equiv.txt.new $(MUTANT_DIR)/equiv.txt && cat $(MUTANT_DIR)/equiv.txt
-	@! grep -q "not proved" $(MUTANT_DIR)/equiv.txt
+	@! grep -q "not proved\|not refused" $(MUTANT_DIR)/equiv.txt
 
 .PHONY: mutant-equiv-control
 mutant-equiv-control: mutant-equiv-$(MUTANT_EQUIV_CONTROL)
