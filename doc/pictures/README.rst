@@ -21,3 +21,32 @@ levels of release 1.2, drawn alike from build/btb_top_1g25/route/btb_top_1g25.de
 build/btb_bank_1g25/abstract/btb_bank.lef) and build/btb_bank_1g25/route/btb_bank_1g25.def,
 with ``GRADE=1g25`` set. ``btb_top_ind_off_west.png`` is drawn by ``make picture-ind-off-west``
 (ECO document, IND_OFF in metal).
+
+``btb_top_compact_route.png`` shows the compact derivative's routed top (route DEF 51ead911),
+with its relays in the channel between the bank rows, and ``btb_top_compact_trial_route.png``
+its first trial of commit b274234 (route DEF 259b43f7), which has none. Both are drawn 1200
+pixels wide by flow/picture.tcl, as above.
+
+Congestion maps
+---------------
+
+``btb_top_compact_congestion.png`` and ``btb_top_compact_trial_congestion.png`` are congestion
+maps of the same two layouts at global route (global route DEFs f04492c9 and a481ab9d). Each
+shows the horizontal layers (M2, M4, M6) above and the vertical layers (M3, M5, M7) below, in
+bins of 4 by 4 gcells (2.28 um). A bin is coloured by its demand over its capacity, from white
+at 0% through yellow and red to dark red at 100%. Magenta is over capacity and grey is a bin
+without a free track.
+
+The demand on a gcell edge is the number of nets whose global routing guides cross it on that
+layer. Its capacity is the router's tracks across the edge less those that the router counts as
+taken by obstructions and power straps, which is the router's free tracks plus the demand. The
+bank's abstract obstructs M1 to M6, so over a bank only M7 counts and the horizontal map is grey
+there. flow/congestion.tcl writes the guides and the router's gcell grid from the global route's
+database, and flow/congestion_map.py draws the map and writes its figures by layer and by region
+(strip, west region, each bank, the channels and their mouths) into congestion_map.txt.
+``make congestion-LEVEL`` does both for any level, into build/LEVEL/groute/.
+
+``make pictures-compact`` draws both pictures of the compact derivative from the layout in
+build/ as it stands, without building it. The trial's were drawn alike from a checkout of
+commit b274234 in which ``make route-compact`` had run, with
+``COMPACT_PICTURE_BUILD=CHECKOUT/build COMPACT_PICTURE_NAME=btb_top_compact_trial``.
