@@ -19,7 +19,7 @@ MUTANT_EQUIV := l0_first0_target_bit23 maint_insert_way6
 MUTANT_PROOFS_l0_first0_target_bit23 := l0_first0_target_bit23@bank_early_cleared \
 	select_early_masked@top_bank_boxed
 MUTANT_PROOFS_maint_insert_way6 := maint_insert_way6@bank_type0_written_as_zero \
-	main_type0_read_as_zero@bank_type0_written_as_zero
+	main_type0_read_as_zero@bank_type0_as_zero
 MUTANT_RUNS_l0_first0_target_bit23 := test=review,seed=7 test=queue,seed=5
 MUTANT_RUNS_maint_insert_way6 := test=queue,seed=5
 
@@ -84,6 +84,9 @@ mutant-bench: $(foreach name,$(MUTANT_CAUGHT),mutant-bench-$(name))
 #                                0 in a cycle without a hit
 #   bank_type0_written_as_zero   the bank with each main-table way of type 0 written to its
 #                                SRAM as 0
+#   bank_type0_as_zero           the same, with a way of type 0 also held as 0 and not stale
+#                                in the rows of a maintenance read, so that reading it as 0
+#                                leaves every register as it is
 #   top_bank_boxed               the top with the banks as boxes, compared at their pins
 MUTANT_VIEW_LEVEL_btb_bank := btb_bank
 MUTANT_VIEW_LEVEL_btb_top := btb_top
@@ -95,6 +98,10 @@ MUTANT_VIEW_PATCHES_bank_early_cleared := $(MUTANT_CASES)/l0_early_cleared_witho
 MUTANT_VIEW_LEVEL_bank_type0_written_as_zero := btb_bank
 MUTANT_VIEW_REPLACED_bank_type0_written_as_zero := rtl/common/btb_sram_256x128.sv
 MUTANT_VIEW_FILES_bank_type0_written_as_zero := $(MUTANT_CASES)/btb_sram_type0_written_as_zero.sv
+MUTANT_VIEW_LEVEL_bank_type0_as_zero := btb_bank
+MUTANT_VIEW_REPLACED_bank_type0_as_zero := rtl/common/btb_sram_256x128.sv
+MUTANT_VIEW_FILES_bank_type0_as_zero := $(MUTANT_CASES)/btb_sram_type0_written_as_zero.sv
+MUTANT_VIEW_PATCHES_bank_type0_as_zero := $(MUTANT_CASES)/maint_type0_held_as_zero.patch
 MUTANT_VIEW_LEVEL_top_bank_boxed := btb_top
 MUTANT_VIEW_BLACKBOX_top_bank_boxed := btb_bank
 
