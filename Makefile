@@ -36,6 +36,7 @@ include tools/eco_equiv.mk
 include tools/ind_off.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/pictures_compact.mk
 include flow/grade_checks.mk
 include tools/grade_checks.mk
 include flow/compact_checks.mk

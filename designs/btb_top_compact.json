@@ -57,7 +57,7 @@
       "+test=workload +seed=1",
       "+test=random +seed=2",
       "+test=random_busy +seed=3",
-      "+test=reset +seed=3",
+      "+test=reset +seed=3 +sram_random",
       "+test=epoch +seed=4",
       "+test=queue +seed=5",
       "+test=apb +seed=6",

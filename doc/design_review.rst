@@ -7,7 +7,9 @@ design specification, and the test or run that covers it. Rows N1 to N3 come fro
 reading of the plan and the requirements, in which nothing was run. Rows E1 to E5 are the cases
 worked through the spare plan and the IND_OFF ECO of release 1.1, and rows G1 to G6 those worked
 through the plan of the 1.25 GHz grade of release 1.2, on release 1.1's layout with the period cut
-to 800 ps.
+to 800 ps. Rows C1 and C2 come from the plan of the compact derivative of release 1.3, read
+against the requirements, the bank's pin order and LEF and release 1.2's records, before any
+flow was run. Row C3 is a fault that the derivative's first trial showed, and its fix.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +239,41 @@ to 800 ps.
        them.
      - README; four-state reset runs of the grade; CI time of a clean clone; spare check of
        the grade
+   * - C1
+     - A strip between a south bank row (R0) and a mirrored north row (MX) left 36 um between
+       the partitions, from y = 113.94 to 149.94 um, three times the 12 um limit, with top logic
+       between the banks again. The floorplan check measured only horizontal gaps in one row
+       on the south edge and would not have seen it.
+     - serious
+     - The strip runs along the north edge, and the banks stand under it in two rows of two,
+       all R0, with 8.208 um channels both ways (484.272 x 266.220 um, aspect 1.82). The south
+       row's buses and clock reach the strip on M7 over the north banks, and no fetch or
+       prediction wire crosses a bank.
+     - floorplan check of ``btb_top_compact`` (channels in both directions), and its bad case
+       with 36 um between the rows (``make check-floorplan-compact-bad``); the trial through
+       global route (run record "Release 1.3, the compact derivative")
+   * - C2
+     - The floorplan check assumed one row of banks, an aspect of 6 or more and mirrored east
+       banks, and the aspect of the derivative stands only as a comment in its limits. The
+       8 um channel between the columns is no route for the 180 fetch and prediction wires. The
+       testbench was locked while the plan asked for better tests of three surviving mutants.
+     - minor
+     - The check takes the level's rules: channels both ways, aspect at most 2, banks all R0,
+       the pins against the specification's edges and thirds, and the die area against the
+       level's own limits. The north strip keeps the fetch and prediction wires off the
+       channels. The testbench is free again, and the mutants got their runs and proofs.
+     - floorplan check of every level; verification plan, "Mutants that survive"
+   * - C3
+     - In the first trial the south row's outputs drove their 124 um of M7 over the north banks
+       with the bank's own output cells, sized for the short wires under the strip. With about
+       17 fF on a 125 um net, 48 of the 220 south-bank outputs passed the 320 ps slew limit at
+       SS, up to 464 ps, and the route stage counted 96 slew misses. Three times the M7 spacing
+       cut the load by a fifth, not enough, and buffers in the strip's first rows took the
+       routes round the north banks.
+     - serious
+     - The channel between the rows keeps its site rows over each south bank for a relay on
+       each south-bank output, straight above its pin, which then drives the M7 run. Every
+       other site of those rows is blocked until the fill, so no other logic stands between
+       the banks, and four spare clusters of logic only stand in the same rows.
+     - sign-off ``electrical`` of ``btb_top_compact``; the route stage's slew count; floorplan
+       check (channels and keep-outs); spare check of the derivative

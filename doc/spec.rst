@@ -416,3 +416,53 @@ or register depends on ``scan_in``.
 The layout's settings that differ by grade stand in ``flow/grade_1g25.tcl``. The repair margins
 do not: they cover the gap between the flow's timing and sign-off's (clock reference and
 extraction), which is in picoseconds and does not shrink with the period.
+
+The compact derivative
+----------------------
+
+Release 1.3 adds a derivative for a core whose slot is compact rather than long: the function
+of release 1.2's base with IND_OFF, at 1.18 GHz, in an outline whose long edge is at most twice
+its short edge. The top is the RTL with the IND_OFF patch, synthesized with the rest as at the
+grade, and the four banks are the 1.18 GHz routed bank of release 1.1 (DEF 2b237d2b) with its
+abstract and timing views as they are. Clocks, budgets, modes, ports and names are the base's.
+The configuration and level are ``btb_top_compact``, its mode files
+``constraints/btb_top_compact`` (the base's, with the grade's false path on ``scan_in`` in
+functional mode and its reason), and its layout settings ``flow/btb_top_compact.tcl``.
+
+The banks stand under the north strip in two rows of two, all in R0, bank 0 at the north-west,
+bank 1 at the north-east and banks 2 and 3 below them. The channel between the columns and the
+channel between the rows are both 8.208 um, the top's channel width. The outline follows:
+
+===================  =========================================  ==========
+Edge                 Made of                                    Length
+===================  =========================================  ==========
+West to east         west region 69.984, two banks 203.040,     484.272 um
+                     one channel 8.208
+South to north       two banks 113.940, one channel 8.208,      266.220 um
+                     the strip 30, on the row grid
+===================  =========================================  ==========
+
+That is 128,922 um2 (the specification allows 130,740) at an aspect of 1.82. The west region
+holds the indirect SRAMs as a facing pair on the south edge, the indirect compare, APB, the
+reset synchronizers and the update and slot ports' registers above the SRAMs. The hub stands
+in the strip over the channel between the columns, halfway between the two columns' pin
+fields. Fetch request and prediction pins take 242 to 265 um of the north edge (its middle
+third is 161 to 323 um), update bus and slot port 36 to 67 um of the south edge (its west third
+ends at 161 um), and APB, scan, clock and resets the west edge above the SRAMs. The pin order is
+``pins/btb_top_compact.pins``.
+
+Every bank has its pins on its north edge. The north row faces the strip as in the base. The
+south row faces the channel between the rows, so its buses and clock reach the strip on M7 over
+the north banks, about 124 um, and the top routes nothing but M7 over a bank. The bank's output
+cells are sized for the short wires under the strip, and over 124 um of M7 (about 17 fF) 48 of
+a south bank's outputs passed the 320 ps slew limit at SS, up to 464 ps. The channel between
+the rows therefore keeps its site rows over each south bank, and each south-bank output gets a
+relay there (``BUFx8``, straight above its pin), which drives the M7 run. The relays are fixed,
+every other site of those rows is blocked until the fill, so no other cell stands between the
+banks, and four spare clusters of logic only stand in the same rows over the relays. The south
+banks' inputs and clock pins are driven from the strip over the same M7 runs.
+
+The clock enters on the west edge at the strip, as in the base, and the tree balances the two
+north bank clock pins, the two south ones behind their M7 runs, and the top's registers. The
+power grid is the base's: M7 straps every 5.4 um over the whole die join every bank's M6 supply
+pins, and M8 and M9 carry the current from the M9 pins.

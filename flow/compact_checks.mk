@@ -69,3 +69,13 @@ check-compact:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-compact failed:$$failed"; exit 1; fi; \
 	echo "check-compact passed: $(words $(COMPACT_CHECKS)) checks"
+
+# Hand-off views
+# The derivative's top with the 1.18 GHz bank's views, and the derivative's mode files
+HANDOFF_TOP_LEVEL_compact := btb_top_compact
+HANDOFF_ODB_compact := $(BUILD)/btb_top_compact/route/btb_top_compact.odb
+HANDOFF_GDS_compact := $(BUILD)/btb_top_compact/gds/btb_top_compact.gds
+HANDOFF_SDC_DIR_compact := constraints/btb_top_compact
+$(eval $(call handoff_revision,compact))
+
+handoff: route-compact handoff-compact

@@ -17,13 +17,13 @@ SPARE_LOGIC_ONLY_btb_top := e0 e1 e2 e3 e4
 # Every master of a level must be in these LEFs, the SRAM's and the bank's abstract included.
 SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-# $(call spares_check,LEVEL,DEF)
+# $(call spares_check,LEVEL,DEF[,PENDING])
 # A level of another speed grade is held to its design's plan, unless it has a plan of its own.
 spare_plan = $(or $(SPARE_$(1)_$(2)),$(SPARE_$(1)_$(call design_of,$(2))))
 spares_check = $(TCLSH) scripts/check_spares.tcl $(1) $(2) -clusters $(call spare_plan,CLUSTERS,$(1)) \
 	-distance $(call spare_plan,DISTANCE,$(1)) -area-share $(call spare_plan,AREA_SHARE,$(1)) \
 	-cell-share $(call spare_plan,CELL_SHARE,$(1)) -mix '$(call spare_plan,MIX,$(1))' \
-	-logic-only '$(call spare_plan,LOGIC_ONLY,$(1))' $(SPARE_LEFS) $(BLOCK_LEFS_$(1))
+	-logic-only '$(call spare_plan,LOGIC_ONLY,$(1))' -pending $(or $(3),signoff/pending) $(SPARE_LEFS) $(BLOCK_LEFS_$(1))
 
 .PHONY: check-spares check-spares-bad
 check-spares: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/$(level).def) $(BLOCK_LEFS_btb_top)
@@ -31,7 +31,7 @@ check-spares: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/$(level).def) $(
 	exit $$status
 
 # A bank with one cluster fewer than its plan must fail on the cluster count or the distance, and
-# on nothing else.
+# on nothing else, and the routed bank must fail when its met distance is listed as open.
 SPARES_CASE := $(BUILD)/tests/spares
 SPARES_BAD_REASONS := ^FAIL btb_bank: (spare clusters|farthest cell)
 check-spares-bad: $(BUILD)/btb_bank/route/btb_bank.def
@@ -43,4 +43,7 @@ check-spares-bad: $(BUILD)/btb_bank/route/btb_bank.def
 	@grep -Eq "$(SPARES_BAD_REASONS)" $(SPARES_CASE)/check.log || { echo "cluster count or distance not failed"; exit 1; }
 	@if grep "^FAIL" $(SPARES_CASE)/check.log | grep -Evq "$(SPARES_BAD_REASONS)"; then \
 		echo "check-spares failed the bad case for another reason too"; exit 1; fi
-	@echo "check-spares fails the bad case, as it should"
+	@if $(call spares_check,btb_bank,$<,tests/cases/spares/pending) > $(SPARES_CASE)/listed.log 2>&1; then \
+		echo "check-spares passed a met distance listed as open"; exit 1; fi
+	@grep -q "^FAIL btb_bank: farthest cell .* listed as open" $(SPARES_CASE)/listed.log || { tail -n 20 $(SPARES_CASE)/listed.log; exit 1; }
+	@echo "check-spares fails the bad cases, as it should"

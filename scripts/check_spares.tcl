@@ -3,7 +3,7 @@
 
 proc usage {} {
     puts stderr "usage: check_spares.tcl LEVEL DEF -clusters N -distance UM -area-share PCT -cell-share PCT"
-    puts stderr "           -mix \"ROLE=COUNT ...\" \[-logic-only \"CLUSTER ...\"\] LEF..."
+    puts stderr "           -mix \"ROLE=COUNT ...\" \[-logic-only \"CLUSTER ...\"\] \[-pending FILE\] LEF..."
     exit 2
 }
 
@@ -25,7 +25,7 @@ proc stop {message} {
 # the flops.
 if {[llength $argv] < 2} usage
 set argv [lassign $argv level def_file]
-set options {-clusters "" -distance "" -area-share "" -cell-share "" -mix "" -logic-only ""}
+set options {-clusters "" -distance "" -area-share "" -cell-share "" -mix "" -logic-only "" -pending ""}
 set lef_files {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -40,6 +40,18 @@ while {[llength $argv]} {
     }
 }
 lassign [dict values $options] min_clusters max_distance max_area_share max_cell_share mix logic_only
+
+# A distance beyond the plan passes only where the pending file lists LEVEL-spares, and a
+# listed row whose distance is met fails, so the list stays true.
+set distance_listed 0
+if {[dict get $options -pending] ne ""} {
+    set handle [open [dict get $options -pending]]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#" && [lindex $line 0] eq "$level-spares"} { set distance_listed 1 }
+    }
+    close $handle
+}
 if {![string is integer -strict $min_clusters] || ![string is double -strict $max_distance]
     || ![string is double -strict $max_area_share] || ![string is double -strict $max_cell_share]
     || ![llength $lef_files]} usage
@@ -302,7 +314,15 @@ if {[llength $centres] == 0} {
     lassign [farthest $cells $centres] name master x y cluster distance
     set line [format "farthest cell %s (%s) at (%.2f, %.2f) um, %.2f um from cluster %s, limit %s um" \
         $name $master $x $y $distance $cluster $max_distance]
-    if {$distance > $max_distance} { fail $line } else { puts "PASS $level: $line" }
+    if {$distance > $max_distance && $distance_listed} {
+        puts "OPEN $level: $line, listed as $level-spares"
+    } elseif {$distance > $max_distance} {
+        fail $line
+    } elseif {$distance_listed} {
+        fail "$line, but $level-spares is listed as open"
+    } else {
+        puts "PASS $level: $line"
+    }
 } else {
     fail "no standard cell other than spares to measure"
 }
