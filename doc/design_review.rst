@@ -274,6 +274,7 @@ flow was run. Row C3 is a fault that the derivative's first trial showed, and it
      - The channel between the rows keeps its site rows over each south bank for a relay on
        each south-bank output, straight above its pin, which then drives the M7 run. Every
        other site of those rows is blocked until the fill, so no other logic stands between
-       the banks, and four spare clusters of logic only stand in the same rows.
+       the banks. No spare cluster stands there, so the relays are up to 145 um from one,
+       against 50 um, an open item.
      - sign-off ``electrical`` of ``btb_top_compact``; the route stage's slew count; floorplan
        check (channels and keep-outs); spare check of the derivative

@@ -459,8 +459,9 @@ a south bank's outputs passed the 320 ps slew limit at SS, up to 464 ps. The cha
 the rows therefore keeps its site rows over each south bank, and each south-bank output gets a
 relay there (``BUFx8``, straight above its pin), which drives the M7 run. The relays are fixed,
 every other site of those rows is blocked until the fill, so no other cell stands between the
-banks, and four spare clusters of logic only stand in the same rows over the relays. The south
-banks' inputs and clock pins are driven from the strip over the same M7 runs.
+banks. The south banks' inputs and clock pins are driven from the strip over the same M7 runs.
+The spare clusters are the top's plan laid over the strip and the west region, so the relays
+stand up to 145 um from the nearest cluster, against the plan's 50 um, which stays open.
 
 The clock enters on the west edge at the strip, as in the base, and the tree balances the two
 north bank clock pins, the two south ones behind their M7 runs, and the top's registers. The
