@@ -51,19 +51,19 @@ check-slack-ind-off: $(ECO_METAL_BASE_DIR)/eco/btb_top.odb $(ECO_METAL_ECO_DIR)/
 
 # Sign-off
 # Every level from the RTL to GDS, the I/O ECO revision on the base, IND_OFF in metal on both,
-# the patched copy of the RTL and its synthesis, the 1.25 GHz grade, and the hand-off views of
-# the two shipping results and of the grade, then the sign-off command for each configuration
+# the patched copy of the RTL and its synthesis, the 1.25 GHz grade, the compact derivative, and
+# the hand-off views of the two shipping results, the grade and the derivative, then the sign-off command for each configuration
 # and the project's own checks, side by side as flow/signoff.mk schedules them. Each step runs
 # even when another failed, and the target fails at the end if any did.
 SIGNOFF := signoff
-SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco btb_top_ind_off btb_top_eco_ind_off btb_bank_1g25 btb_top_1g25
+SIGNOFF_CONFIGS := btb_bank btb_top btb_top_eco btb_top_ind_off btb_top_eco_ind_off btb_bank_1g25 btb_top_1g25 btb_top_compact
 SIGNOFF_CHECKS := check-floorplan-route check-route check-slack check-scan reset-sim flat-timing \
 	check-spares check-eco-share check-floorplan-eco check-slack-eco equiv-eco flat-timing-eco \
 	flat-timing-ind-off flat-timing-eco-ind-off sim-ind-off equiv-btb_top_ind_off equiv-ind-off-metal check-slack-ind-off \
-	$(GRADE_CHECKS)
+	$(GRADE_CHECKS) $(COMPACT_CHECKS)
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 include flow/signoff.mk
 
 .PHONY: signoff
-signoff: route eco eco-ind-off route-1g25 handoff handoff-1g25 netlist-btb_top synth-btb_top_ind_off
+signoff: route eco eco-ind-off route-1g25 route-compact handoff handoff-1g25 netlist-btb_top synth-btb_top_ind_off
 	$(signoff_schedule)
