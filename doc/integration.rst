@@ -88,6 +88,18 @@ same outline and pins as the base's, its Liberty views time ``clk`` at 800 ps, a
 SDC files carry the 800 ps clock and crossing bounds. Its banks are the grade's own, whose
 views come along in the same folder. The I/O ECO revision is not built at the grade.
 
+The compact derivative of release 1.3 has its views in ``build/handoff/compact/`` (``make
+handoff-compact``, which ``make handoff`` also runs), with the same files and the same check.
+It is the base with IND_OFF built in, for a core whose slot is compact: a die of 484.272 x
+266.220 um with the banks in two rows of two, its pins in ``pins/btb_top_compact.pins``
+(fetch request and prediction at 242 to 265 um of the north edge, update bus and slot port at
+36 to 67 um of the south edge, APB, scan, clock and resets on the west edge), its mode files in
+``constraints/btb_top_compact/`` and its sign-off configuration ``signoff/btb_top_compact.toml``.
+Its clock, budgets and ports are the base's. Its banks are the 1.18 GHz bank, whose views come
+along in the same folder. The check passed on route DEF 51ead911: LEF 484.272 x 266.22 um with
+476 pins, all three Liberty views loading, both plain SDC files reading back with the same
+figures.
+
 The worst values are the largest table entries over all pins. The bank passed the same
 checks (203.040 x 113.940 um, 256 pins). The top's ``check_setup`` report names the two reset
 inputs, which have no input delay, and 39 unconstrained endpoints (36 unread APB inputs and
