@@ -83,8 +83,10 @@ last column names the findings of the design review (Design review) that each ru
    * - ``+test=random_busy +seed=3``
      - The same with four slots, lookups in 85% of cycles, fewer resolutions and more recycles
      - as above, with longer waits in the queue
-   * - ``+test=reset +seed=3``
-     - Core reset in mid-traffic with an APB write just before it, a lookup, a resolution and
+   * - ``+test=reset +seed=3 +sram_random``
+     - The SRAMs start from random contents (below), and after the initial clear every main
+       set and every indirect set is looked up once and must miss. Then a core reset in
+       mid-traffic with an APB write just before it, a lookup, a resolution and
        a recycle held through it, four accesses that must fail during it and one across its
        release; ``fetch_ready`` must rise at ``k+4``, the held requests be taken at ``F0``, a
        STATUS read just after must succeed, and trained packets (set 0 among them) must miss
@@ -150,8 +152,9 @@ last column names the findings of the design review (Design review) that each ru
      - N3, R7
 
 R1 is covered by the latency check in every run, R11 by the four-state simulation of every
-run, and R2 by the floorplan check rather than the testbench. The runs take about 8 s together
-in Verilator.
+run, and R2 by the floorplan check rather than the testbench. Sign-off's bench check of commit
+4fa8eb5 timed the top's runs at 18.4 s together in Verilator, on a machine shared with other
+work (section "Mutants that survive").
 
 A second copy of a branch, a fill that should have been dropped for a recycle, or an entry
 that a rewrite should have missed changes no prediction by itself. It does change which entry
@@ -168,6 +171,20 @@ branch's type and target under the old key. In the review run every entry of eve
 searched this way at least three times with the L0 full. An update's L0 rewrite cannot be met
 like this, because the rewrite holds the request slot in that cycle, so no lookup is searched
 there.
+
+The initial clear writes every row of every table once, and an SRAM that starts from zeros hides
+a row that it skips, because zeros read as empty ways. With ``+sram_random`` the SRAM model
+instead starts every 64-bit way of every row as a live entry of slot 0 and generation 0, laid out
+so that it is valid in both tables (Lowland-BTB interface, Entries): as a main-table entry it has
+tag ``0x968`` and type 1, and as an indirect entry type 2 and tag ``0x5a``. Only the offsets and
+targets are random. Every way has the same type because the bank ORs the data of the ways that
+hit at one position, and types 1 and 2 together would read as type 3. The reset run then looks
+up each of the 256 sets from slot 0 with a packet whose tag is ``0x968``, so a row that the clear
+left in any bank gives a hit. The indirect table is read only for a winner of type 3, so the run
+trains one indirect branch (word 6 of packet ``0x2a5_1000_003c``) and looks it up 256 times, each
+time with a history that selects the next indirect set and matches the start entry's tag at
+word 6. That adds 520 lookups to the run. A skipped row shows as a wrong hit both against the
+model and against the lookups' own expectations, and the epoch check names no branch for it.
 
 Two plus-arguments help when a run fails: ``+trace`` prints the model's bumps, sweeps, fills,
 fill drops, and update reads and writes, with their edges, and ``+failure_limit=N`` lets a run
@@ -308,95 +325,126 @@ Mutants that survive
 --------------------
 
 At each level the sign-off command draws 30 mutants over all modules and 20 more in control
-logic. The bank's draw runs through ``u_bank0`` of the top's testbench. At commit fc156b5 the
-bank's draw caught 28 of 30 and the top's 29 of 30, with all 20 control mutants caught at
-both levels. The three survivors are kept as patches in ``tests/cases/mutants``.
-``make mutant-bench`` and ``make mutant-equiv`` apply each one to a copy of the RTL, run bench
-runs on it beside the unchanged RTL, and compare it with the unchanged RTL in the equivalence
-checker (tools folder, section "Mutants"). A patch changes the module, so the copy carries the
-mutant in all four banks, where the draw put it in one.
+logic. The bank's draw runs through ``u_bank0`` of the top's testbench. The survivors are kept
+as patches in ``tests/cases/mutants``. ``make mutant-bench`` and ``make mutant-equiv`` apply
+each one to a copy of the RTL, run bench runs on it beside the unchanged RTL, and compare it with
+the unchanged RTL in the equivalence checker (tools folder, section "Mutants"). A patch changes
+the module, so the copy carries the mutant in all four banks, where the draw put it in one.
 
-With the runs described above, at commit f913eb5, the bank's draw catches 29 of 30 and the
-top's 29 of 30, and every control mutant at both levels. Both draws hold the same mutants as
-at commit fc156b5, and only the first survivor below changed its verdict.
+Release 1.2 left three survivors: ``l0_first0_target_bit23`` in the bank's draw,
+``maint_insert_way6`` in the top's, and in the 1.25 GHz grade top's draw, which is taken on the
+patched copy, both ``maint_insert_way6`` and bit 2 of ``clear_row + 1`` inverted in
+``u_maint_sched``. The draws below were run at commit 4fa8eb5 with ``signoff run CONFIG --only
+bench,coverage,mutants -j 5``, the grade top's after ``make ind-off-source``. Each holds the same
+mutants as the release run of its configuration.
 
-=========================  ======================  =========================================
-Patch                      Drawn at                Result
-=========================  ======================  =========================================
-l0_entry15_data_clock      bank, ``u_bank0``       caught by the review run
-l0_first0_target_bit23     bank, ``u_bank0``       not proved, differs at the bank's pins
-maint_insert_way6          top, ``u_bank2``        not proved, differs at the SRAM's pins
-=========================  ======================  =========================================
+===================  ===========  ==============  ============================  ===============
+Configuration        All caught   Control caught  Survivors                     Bench, all runs
+===================  ===========  ==============  ============================  ===============
+``btb_bank``         29 of 30     19 of 20        ``l0_first0_target_bit23``    14.5 s
+                                                  (all), ``recent_valid``
+                                                  reset (control)
+``btb_top``          29 of 30     20 of 20        ``maint_insert_way6``         18.4 s
+``btb_top_1g25``     29 of 30     20 of 20        ``maint_insert_way6``         14.8 s
+===================  ===========  ==============  ============================  ===============
 
-The 1.25 GHz grade's draws, in the whole runs of both grade configurations, catch 29 of 30 in
-the bank (the survivor is ``l0_first0_target_bit23`` again) and 28 of 30 at the top, whose draw
-is taken on the patched copy. The top's survivors are ``maint_insert_way6``'s ``~update_remove``
-and a new one, bit 2 of ``clear_row + 1`` inverted in ``u_maint_sched``, the row counter of the
-tables' clear after reset. It has no patch and has not been run or proved here, and
-the locked bench cannot gain a run for it in this release.
+Each draw also had one mutant set aside by sign-off's rule, a clock gate's test pin held at 0.
+The bench column is sign-off's Verilator time for all runs of the design, against the 40 s
+limit, and it passes every run with coverage at 100% of lines and branches in all three. The
+bank's control survivor, the lost reset of ``recent_valid`` in the bank's maintenance unit, was
+already in the release run's draw and is not treated here. The grade's bank, with the same RTL
+and bench at 800 ps, was not drawn again.
+
+=========================  ==================  ==================================================
+Patch                      Drawn at            Result
+=========================  ==================  ==================================================
+l0_entry15_data_clock      bank, ``u_bank0``   caught by the review run
+clear_row_bit2             grade top           caught by the reset run with ``+sram_random``
+l0_first0_target_bit23     bank, ``u_bank0``   proved at the bank and at the top in two parts;
+                                               the steps between them read off the RTL
+maint_insert_way6          top, ``u_bank2``    proved at the bank in two parts; the steps
+                                               between them read off the RTL
+=========================  ==================  ==================================================
+
+**Bit 2 of clear_row + 1 inverted.** The counter of the initial clear then runs 0, 5, 2, 7,
+12 and so on, reaches 255 after 252 slots and never visits rows 1, 3, 4 and 6, so those rows of
+every bank and of the indirect table keep what the SRAMs held at power-up. From zeros such a
+row holds only empty ways, so at 800 ps every run passed. At 847 ps the reset run already failed
+on it, but only on ``upd_ready`` after its core reset in mid-traffic, since the clear ends four
+slots early. With ``+sram_random`` the reset run looks up every set
+after the clear (section "Runs"), and on the mutant it fails at edge 275 with a final hit of type
+1 at word 0 for set 1, where the model gives a miss, and then at sets 3, 4 and 6 and at the same
+four indirect sets. ``make mutant-bench-clear_row_bit2`` runs it in the simulator at 800 ps
+beside the same run without the random start, which still passes on the mutant. Both pass on
+the RTL. In the grade top's draw the reset run catches it in Verilator.
 
 **Entry 15's L0 data clock gate on the inverted clock.** In a zero-delay simulation the
 entry's generation, type and target then take a write at the falling edge, half a cycle
-before the RTL, while its key and valid bit keep to the rising edge. We had listed it as the
-same data half a cycle later, which it is not. A lookup searched in the cycle whose closing
-edge writes a fill into the entry sees the old branch's key with the new branch's data. The
-review run now makes that lookup for every entry (section "Runs"). With the patch the run fails
-at the first fill of entry 15 of bank 0 in a full L0 (edge 9012, seed 7). The branch looked up
-there, an indirect branch of slot 10 that misses without its history, hits with the new
-branch's type 2 and target. The unchanged RTL passes, and ``make mutant-bench`` checks both.
-On the bench of commit fc156b5 that target reports the mutant as surviving and fails. The
-sign-off draw at commit f913eb5 catches the mutant with the same run in Verilator.
+before the RTL, while its key and valid bit keep to the rising edge. A lookup searched in the
+cycle whose closing edge writes a fill into the entry sees the old branch's key with the new
+branch's data. The review run makes that lookup for every entry (section "Runs"), and with the
+patch it fails at the first fill of entry 15 of bank 0 in a full L0 (edge 9012, seed 7). The
+unchanged RTL passes, and ``make mutant-bench`` checks both.
 
-**first[0] stuck at 1 in bit 23 of the L0 target select for position 0.** Our earlier reading,
-that the select comes out the same, holds for lookups only. The L0 is also searched in a slot
-without a lookup, for example by an update read, which looks for its own position in any
-generation. When that position is 0 and L0 holds the branch, the mutant copies bit 23 of the
-entry's target into ``early_target`` while ``early_hit`` stays 0, where the RTL gives 0. The
-equivalence checker shows this at the bank. In
-``make mutant-equiv-l0_first0_target_bit23@btb_bank`` it exits with 1 on a difference at
-``early_target[23]``, and its trace ends in an update read at position 0 with no lookup. No port of the top shows it, because the hub registers the
-banks' early outputs only in a lookup's slot, and the first-hit select takes a bank's target
-only with its hit. The checker gave no proof of this:
+**first[0] stuck at 1 in bit 23 of the L0 target select for position 0.** The L0 is also
+searched in a slot without a lookup, for example by an update read, which looks for its own
+position in any generation. When that position is 0 and L0 holds the branch, the mutant copies
+bit 23 of the entry's target into ``early_target`` while ``early_hit`` stays 0, where the RTL
+gives 0. The checker shows this at the bank: ``make mutant-refused-l0_first0_target_bit23@btb_bank``
+passes only on its answer 1, a difference at ``early_target[23]``. A bench run cannot see it,
+because no port of the top shows it. We proved that with two comparisons, each of the mutant or a
+rewrite against the RTL in a view that goes to both sides (tools folder, section "Mutants"):
 
-* With the whole block synthesized flat and compared with the flat RTL
-  (``make mutant-equiv-l0_first0_target_bit23@btb_top``), it stopped with exit 2 after 860 s,
-  having found no relation between the registers.
-* The same job run by hand with both resets named and a budget of 2,400 s ran out of time,
-  also with exit 2.
-* As a control, run by hand with the same job, the unchanged block synthesized flat is proved
-  equal to the flat RTL in 39 s. So the flat top is within the checker's reach. What it would
-  need here is the relation that ``early_target`` matters only while ``early_hit`` is 1, and it
-  did not find one.
+1. In the bank, with the L0's early type and target registers taking 0 in a cycle without a
+   hit (``l0_early_cleared_without_hit.patch``), the mutant equals the RTL at every port and
+   SRAM pin (view ``bank_early_cleared``, 86 s). ``early_hit`` is that same cycle's hit,
+   registered, so the view changes only ``early_type`` and ``early_target`` while ``early_hit``
+   is 0.
+2. At the top with the banks as boxes, a select that takes each bank's early type and target
+   only with its ``early_hit`` (``select_early_masked.patch``) equals the RTL (view
+   ``top_bank_boxed``, 33 s). The hub registers a bank's ``early_hit`` and ``early_target`` in
+   one block on one gated clock, so masking them after the hub register is the same as masking
+   the bank's outputs. The same rewrite masking with the next bank's hit
+   (``select_early_masked_wrong_hit.patch``) must be refused, and is.
 
-An equivalent rewrite of the same select, which takes position 0's data whenever a lookup is
-searched, is proved at the bank in 40 s (``make mutant-equiv-control``). The review run's update
-reads of an L0 entry at position 0 with lookups around them, and the queue run, pass on the RTL
-and on the mutant (``make mutant-bench-l0_first0_target_bit23``). The mutant stays listed as
-unproved.
+So the top's ports never see a bank's early type or target without its hit, and in the bank the
+mutant changes nothing else. The two register identities that join the proofs are read off the
+RTL, not checked. The direct form, the bank in a wrapper that gives ``early_target`` as 0 while
+``early_hit`` is 0 (view ``bank_early_masked``), ended without an answer after 1,004 s, with no
+relation found between the registers, and again after 1,086 s with ``rst_n`` named as the reset
+for three cycles. The flat top had given no answer after 860 s either.
 
 **~update_remove stuck at 1 in way 6's write data** (the top's draw, in bank 2). A removal
 reaches the bank as an update of type 0, so the mutant writes the removal's own entry into the
-way, with its type field at 0, where the RTL clears the way. Every reader of a main-table entry
-treats type 0 as an empty way whatever its other fields hold: the lookup compare (type not 0
-for a hit), the update compare (``read_empty`` and ``read_branch``), the free-way choice, the L0
-fill, which takes only a way that hits, and the scrub, which keeps or clears such a way and
-leaves it empty either way. At the bank the checker finds the difference at the SRAM's data
-pins (``make mutant-equiv-maint_insert_way6@btb_bank``, exit 1), in 62 bits of way 6's write
-data, which are all its bits but the type field. That is the difference the reading expects.
-The SRAMs are compared at their pins, so a proof would need their contents inside the
-comparison and a relation over every stored way, and we did not try one. The queue run now
-removes a present branch from every way of a full set in every bank, looks it up, removes it
-again and refills the way, and at last empties every way through a sweep that keeps the rows
-and one that clears them. It passes on the RTL and on the mutant
-(``make mutant-bench-maint_insert_way6``). The mutant stays listed as unproved, on the reading
-of the RTL above.
+way, with its type field at 0, where the RTL clears the way. At the bank the checker finds the
+difference in 62 bits of way 6's write data, all but the type field
+(``make mutant-refused-maint_insert_way6@btb_bank``). Every reader of a main-table entry treats
+type 0 as an empty way whatever its other bits hold, and two comparisons show it:
 
-``make mutant-equiv`` ran all three levels at commit f913eb5 in 19 minutes and failed, as it
-must while no survivor is proved. Every run here is on the frozen RTL.
+1. With each way of type 0 written to its SRAM as 0 (``btb_sram_type0_written_as_zero.sv``
+   in place of the SRAM wrapper), the mutant equals the RTL at every port and SRAM pin (view
+   ``bank_type0_written_as_zero``, 84 s).
+2. In the same view, with a type-0 way also held as 0 and not stale in the rows of a
+   maintenance read (``maint_type0_held_as_zero.patch``), the bank that reads every type-0 way
+   as 0 (``main_type0_read_as_zero.patch``) equals the RTL (view ``bank_type0_as_zero``, 98 s).
+   Without the held rows the checker found no relation between the registers in 804 s.
+
+The held rows and stale flags of a way reach only that way's write data, which the view writes
+as 0 when its type is 0, so the second view changes nothing. The mutant's SRAMs then differ from
+the RTL's only in the other bits of ways of type 0, which by the second comparison the bank never
+looks at, and by the first comparison it writes the same. These two steps are read off the RTL and
+are not checked. The queue run's removals of every way of a full set pass on the RTL and on the
+mutant (``make mutant-bench-maint_insert_way6``).
+
+An equivalent rewrite of the L0 select, which takes position 0's data whenever a lookup is
+searched, is proved at the bank as the script's own control (``make mutant-equiv-control``).
+``make mutant-equiv THREADS=5`` ran every proof and refused case at commit 4fa8eb5 in 646 s and
+passed: both survivors proved in every view, and the three comparisons that must find a
+difference refused with answer 1 (141 s, 156 s and 48 s). ``make mutant-bench`` passed in 7 s
+and ``make mutant-equiv-control`` in 80 s. Every run here is on the frozen RTL.
 
 An earlier survivor of the top, the sweep start condition of ``old_count`` in the epoch unit
-stuck at 0 for one slot, is caught by the epoch run since commit 50e7264. The last whole
-sign-off draws are listed in the run record "Whole sign-off of both levels".
+stuck at 0 for one slot, is caught by the epoch run since commit 50e7264.
 
 Reset of the routed netlists
 ----------------------------
