@@ -777,27 +777,26 @@ the channels, with the 36 um gap named, and the keep-outs:
    FAIL channels: 36.000 um under the row at 149.940 um; 4 banks in 2 rows, channels 8.208
    8.208 um in a row and 36.000 um between them, at most 12.0
 
-Results on a working build of the derivative after commit b274234, with its strip relays in
-progress (route DEF 374ec4b5), copied aside so that the layout stayed the same through the
-whole run, four threads:
+Results on the derivative's final layout (route DEF 51ead911, commit ab7da04), three threads,
+``make check-compact``:
 
-=============================  ======================================================  ======
-Target                         Result                                                  Time
-=============================  ======================================================  ======
-check-floorplan-route-compact  9 items pass; aspect 1.82, channels 8.208 um both ways, 26 s
-                               128,922.9 um2, SLVT 4.4%
-check-route-compact            0 overflow and 0 router violations                      1 s
-check-slack-compact            +16.9 ps setup, +9.7 ps hold                            1 s
-check-scan-compact             top 4 chains of at most 1,037 flops, all 36 shift       6 min
-                               through its ports
-check-spares-compact           **fails**: 26 clusters and 2.23% of cells pass, but     8 s
-                               ``rebuffer5387`` at the west edge lies 50.02 um from
-                               cluster apb0 (50)
-reset-sim-compact              every control output known from edge ``j+2``            5 s
-flat-timing-compact            func +14.5 ps at SS, hold +5.3 ps at FF; shift +122.7   78 s
-                               ps at SS; no failing endpoint
-equiv-btb_top_compact          EQUIVALENT, with the patched RTL                        10 s
-=============================  ======================================================  ======
+=============================  ==========================================================
+Target                         Result
+=============================  ==========================================================
+check-floorplan-route-compact  10 items pass; aspect 1.82, channels 8.208 um both ways,
+                               128,922.9 um2, SLVT 4.1%, pins at their pin order
+check-route-compact            0 overflow and 0 router violations
+check-slack-compact            +40.6 ps setup, +10.5 ps hold
+check-scan-compact             top 4 chains of at most 1,038 flops, all 36 shift through
+                               the top's ports
+check-spares-compact           open, listed: 27 clusters and 2.00% of cells pass, but the
+                               relays in the channel between the bank rows lie up to
+                               145.37 um from a cluster (50)
+reset-sim-compact              every control output known after reset
+flat-timing-compact            func +33.8 ps at SS, hold +8.3 ps at FF; shift +80.7 ps at
+                               SS, hold +8.3 ps at FF; no failing endpoint
+equiv-btb_top_compact          EQUIVALENT, with the patched RTL
+=============================  ==========================================================
 
 The spare miss is open. On an earlier build (route DEF 6a589575) the same check missed by 0.68
 um at the same place on the west edge, and ``check-route-compact`` failed on a global-route
