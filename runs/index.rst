@@ -385,6 +385,26 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 0
      - -
+   * - :doc:`014-release-1.3-compact`
+     - b274234
+     - btb_top_compact
+     - route (trial)
+     - +40.1
+     - 0
+     - +10.1
+     - 0
+     - 0 (96 slew misses)
+     - 2,465
+   * - :doc:`014-release-1.3-compact`
+     - ab7da04
+     - btb_top_compact
+     - route
+     - +40.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,855
 
 .. toctree::
    :hidden:
@@ -402,3 +422,4 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    011-release-1.1
    012-ind-off-masks
    013-release-1.2-grade
+   014-release-1.3-compact

@@ -102,3 +102,18 @@ btb_top_1g25,setup_slack_ns,0.031083
 btb_top_1g25,synth_cells,8846
 btb_top_1g25,timed_endpoints,14615
 btb_top_1g25,wire_length_um,438228
+btb_top_compact,bench_cycles,10717
+btb_top_compact,bench_lookup_rate,1
+btb_top_compact,cell_area_um2,2729.3
+btb_top_compact,core_area_um2,128923
+btb_top_compact,die_area_um2,128923
+btb_top_compact,excepted_endpoints,988
+btb_top_compact,exceptions,17
+btb_top_compact,hold_slack_ns,0.01048
+btb_top_compact,max_delays_ns,0.847
+btb_top_compact,period_ns,0.847
+btb_top_compact,power_mw,179.226
+btb_top_compact,setup_slack_ns,0.042506
+btb_top_compact,synth_cells,8826
+btb_top_compact,timed_endpoints,14623
+btb_top_compact,wire_length_um,369125
