@@ -17,8 +17,10 @@ ways: 484.272 x 266.220 um, 128,922 um2, aspect 1.82. The floorplan script now p
 of bank rows and clears the channel between rows as it clears those between columns, and the
 placement regions may take a height, so that the update and slot ports' registers stand in the
 west region above the SRAMs. For every released level these scripts write the same bytes: the
-bank's route DEF stayed 2b237d2b through every rebuild of this work, and the base top's
-floorplan and placement DEFs stayed 76a67449 and 29c4d9ef.
+bank's route DEF stayed 2b237d2b through every rebuild of this work, and after the last change to
+the stage scripts (commit ab7da04) the base top, the grade's bank and the grade's top were routed
+again to the same DEFs (93b8d44f, 7dd62aae and 1680a88f), so the ECO layouts built on the base
+are unchanged too.
 
 The trial
 ---------
