@@ -191,13 +191,14 @@ Release 1.2's two 9-mask IND_OFF layouts got draws 1 and 2 of the deck (``--only
 each with its own output folder), each about 100 minutes on the busy machine, all with 0
 violations. ``scripts/drc_windows.py`` counts the windows that the draws cover together with
 the default draw of release 1.2's release run: 540 of 1,365 for the base with IND_OFF (DEF
-54020f81) and 541 for the I/O ECO revision with IND_OFF (DEF fbb4d8f5).
+54020f81) and 541 for the I/O ECO revision with IND_OFF (DEF fbb4d8f5). The derivative's draws
+1 and 2 (about 90 minutes each) with the default draw of its ``--record`` run cover 541 of its
+1,323 windows (40.9%), all with 0 violations.
 
 Not run
 -------
 
-* The derivative's run with the release bars, and draws 1 and 2 of its DRC deck, were still
-  running when this record was written.
+* The derivative's run with the release bars was still running when this record was written.
 * Release 1.3's clean-clone ``make signoff``, with the locked limits beside the clone, was not
   run. Its schedule of two runs at once is estimated at about 240 minutes.
 * CI with the derivative's stream has not run from a clean clone yet.
