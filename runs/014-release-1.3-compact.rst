@@ -198,7 +198,8 @@ the default draw of release 1.2's release run: 540 of 1,365 for the base with IN
 Not run
 -------
 
-* The derivative's run with the release bars was still running when this record was written.
+* The derivative's run with the release bars, in the checkout with the locked limits, ended
+  ``SIGNOFF PASS btb_top_compact: 30 passed`` on the same layout.
 * Release 1.3's clean-clone ``make signoff``, with the locked limits beside the clone, was not
   run. Its schedule of two runs at once is estimated at about 240 minutes.
 * CI with the derivative's stream has not run from a clean clone yet.
