@@ -9,7 +9,9 @@ worked through the spare plan and the IND_OFF ECO of release 1.1, and rows G1 to
 through the plan of the 1.25 GHz grade of release 1.2, on release 1.1's layout with the period cut
 to 800 ps. Rows C1 and C2 come from the plan of the compact derivative of release 1.3, read
 against the requirements, the bank's pin order and LEF and release 1.2's records, before any
-flow was run. Row C3 is a fault that the derivative's first trial showed, and its fix.
+flow was run. Row C3 is a fault that the derivative's first trial showed, and its fix. Row D1 is
+a fault of the frozen RTL found by working a case through the interface description after
+release 1.2, and its fix, which every top level of the design now carries.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +280,18 @@ flow was run. Row C3 is a fault that the derivative's first trial showed, and it
        against 50 um, an open item.
      - sign-off ``electrical`` of ``btb_top_compact``; the route stage's slew count; floorplan
        check (channels and keep-outs); spare check of the derivative
+   * - D1
+     - A lookup of slot 17 predicted with generation 0, and the slot was recycled once (gen 1)
+       and swept. With lookups on every cycle, the branch unit then handed over the resolution
+       with ``upd_gen`` 0, which waited in the queue while seven more recycles brought gen[17]
+       back to 0. It was staged, found current and written, and the new context of slot 17
+       hit the old branch. Any split of eight recycles between the branch unit's hold and the
+       wait in the block did the same, once a sweep had completed between them.
+     - serious
+     - Every queue entry carries a recycled flag, set whenever the epoch broadcast names its
+       slot while it waits (a bump at the accepting edge included), and the staging register's
+       stale bit is held from the take until the next take, set by the flag, a bump of its
+       slot or a generation mismatch. The update is then dropped at issue however many
+       recycles came while it waited.
+     - bench run ``recycle_wrap``; the bench's epoch check, which now places a resolution in
+       the latest epoch of its generation; run record "Recycle against a waiting resolution"

@@ -73,6 +73,7 @@ package btb_ref_pkg;
     logic [1:0]  kind;
     logic        taken;
     longint      accepted;
+    bit          recycled;
   } resolution_t;
 
   // register offsets in words
@@ -433,10 +434,16 @@ package btb_ref_pkg;
       end
       bump_slot_at[now % 8] = bump ? slot : -1;
 
-      // update queue
+      // Update queue. A bump marks every waiting resolution of its slot, one accepted at this
+      // edge included, and a marked resolution is dropped at issue whatever its generation.
       if (upd_leaving) begin
         void'(upd_queue.pop_front());
         upd_leaving = 0;
+      end
+      if (bump) begin
+        foreach (upd_queue[i]) begin
+          if (upd_queue[i].slot == slot) upd_queue[i].recycled = 1;
+        end
       end
       if (accepted_update) begin
         resolution_t r;
@@ -448,6 +455,7 @@ package btb_ref_pkg;
         r.kind = in.upd_type;
         r.taken = in.upd_taken;
         r.accepted = now;
+        r.recycled = bump && in.upd_slot == slot;
         upd_queue.push_back(r);
       end
 
@@ -770,8 +778,9 @@ package btb_ref_pkg;
         resolution_t r = upd_queue[0];
         upd_leaving = 1;
         last_job_scrub = 0;
-        if (r.gen != gen[r.slot]) begin
-          note($sformatf("resolution of %0h dropped", r.addr));
+        if (r.gen != gen[r.slot] || r.recycled) begin
+          note($sformatf("resolution of %0h dropped%s", r.addr,
+                         r.recycled ? ", its slot recycled while it waited" : ""));
           dropped++;
         end else begin
           updates++;

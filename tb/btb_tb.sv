@@ -380,8 +380,12 @@ module btb_tb;
       lookup_packet[ring] = fetch_addr[45:4];
       lookup_slot[ring] = fetch_slot;
     end
-    if (update_accepted) begin
-      longint e = epoch[upd_slot] + longint'(3'(upd_gen - 3'(epoch[upd_slot])));
+    // A resolution belongs to the latest epoch of its generation at or before the slot's own,
+    // because the branch unit holds it across at most seven recycles. Once the slot is bumped
+    // its lookups are in later epochs, and a bump at the accepting edge itself drops the
+    // resolution whatever its generation, so that one trains nothing.
+    if (update_accepted && !(slot_ack === 1'b1 && slot_id == upd_slot)) begin
+      longint e = epoch[upd_slot] - longint'(3'(3'(epoch[upd_slot]) - upd_gen));
       trained[branch_key(upd_slot, e, upd_addr[45:4], upd_addr[3:0])] = 1;
     end
     if (seen.early_valid === 1'b1 && seen.early_hit === 1'b1) begin
@@ -2416,6 +2420,294 @@ module btb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // resolutions held across eight recycles in all, by the branch unit and in the block
+
+  bit          stream_on;
+  logic [41:0] wrap_packet [32];
+  logic [15:0] wrap_hist [32];
+  int          wrap_word [32];
+  logic [45:0] wrap_target [32];
+  logic [2:0]  wrap_gen [32];
+  logic [31:0] updates_mark;
+  logic [31:0] dropped_mark;
+
+  // a lookup at every edge from slot 2, so that no slot is free
+  task automatic lookup_stream();
+    while (stream_on) begin
+      push_lookup(branch_at({random32(), random32()}, 0), 2);
+      tick();
+    end
+  endtask
+
+  task automatic start_stream();
+    stream_on = 1;
+    fork
+      lookup_stream();
+    join_none
+    tick(4);
+  endtask
+
+  task automatic stop_stream();
+    stream_on = 0;
+    wait_fetch_drained();
+  endtask
+
+  // a lookup of the slot's packet alone, and the generation of its final prediction
+  task automatic lookup_generation(int slot, output logic [2:0] gen);
+    push_lookup(branch_at(wrap_packet[slot], 0), 5'(slot), wrap_hist[slot]);
+    wait_fetch_drained();
+    wait_edge(last_lookup_edge + 5);
+    if (seen.final_valid !== 1'b1) fail($sformatf("no final prediction for slot %0d", slot));
+    gen = seen.final_gen;
+  endtask
+
+  function automatic void resolve_wrap(int slot, logic [2:0] gen, longint not_before = 0);
+    push_update(branch_at(wrap_packet[slot], wrap_word[slot]), 5'(slot), gen, wrap_hist[slot],
+                wrap_target[slot], 2, 1, not_before);
+  endfunction
+
+  task automatic wait_accepted();
+    for (int n = 0; n < 40 && (update_busy || update_queue.size() > 0); n++) tick();
+    if (update_busy) fail("resolution not accepted");
+  endtask
+
+  task automatic expect_wrap_miss(int slot, string label);
+    push_expect(branch_at(wrap_packet[slot], 0), 5'(slot), wrap_hist[slot], EXPECT_MISS,
+                EXPECT_MISS, 0, 0, -1, label);
+    wait_quiet();
+  endtask
+
+  task automatic expect_wrap_hit(int slot, string label);
+    push_expect(branch_at(wrap_packet[slot], 0), 5'(slot), wrap_hist[slot], EXPECT_NONE,
+                EXPECT_HIT, 2, wrap_target[slot], wrap_word[slot], label);
+    wait_quiet();
+  endtask
+
+  task automatic mark_counters();
+    apb_read(12'h014, updates_mark);
+    apb_read(12'h018, dropped_mark);
+  endtask
+
+  // UPDATES and DROPPED since the last mark, which moves to the values read
+  task automatic expect_counters(int issued, int dropped, string label);
+    logic [31:0] updates_now;
+    logic [31:0] dropped_now;
+    apb_read(12'h014, updates_now);
+    apb_read(12'h018, dropped_now);
+    if (updates_now !== updates_mark + 32'(issued) || dropped_now !== dropped_mark + 32'(dropped))
+      fail($sformatf("%s: UPDATES and DROPPED went up by %0d and %0d, expected %0d and %0d", label,
+                     updates_now - updates_mark, dropped_now - dropped_mark, issued, dropped));
+    updates_mark = updates_now;
+    dropped_mark = dropped_now;
+  endtask
+
+  task automatic expect_waiting(int count, string label);
+    logic [31:0] status;
+    apb_read(12'h008, status);
+    if (status[11:8] !== 4'(count))
+      fail($sformatf("%s: STATUS reads %0d resolutions waiting, expected %0d", label,
+                     status[11:8], count));
+  endtask
+
+  task automatic read_slot_info(int slot, output logic [31:0] info);
+    apb_write(12'h020, 32'(slot));
+    apb_read(12'h024, info);
+  endtask
+
+  task automatic test_recycle_wrap();
+    int held_slots [6] = '{19, 20, 21, 23, 24, 26};
+    logic [31:0] data;
+    longint start;
+    int acks;
+
+    start_core();
+
+    // the failing case's branch in slot 17, one branch in each other slot
+    wrap_packet[17] = 42'h1a3_6c87_c9f7;
+    wrap_hist[17] = 16'h2468;
+    wrap_word[17] = 15;
+    wrap_target[17] = 46'h1a28_f8ee_bf02;
+    for (int s = 18; s < 28; s++) begin
+      wrap_packet[s] = {random32(), random32()};
+      wrap_hist[s] = random32();
+      wrap_word[s] = 4 * (s % 4) + 1;
+      wrap_target[s] = near_target(branch_at(wrap_packet[s], 0), {random32(), random32()});
+    end
+
+    // lookups at generation 0
+    lookup_generation(17, wrap_gen[17]);
+    if (wrap_gen[17] !== 0) fail($sformatf("slot 17 predicts with generation %0d", wrap_gen[17]));
+    foreach (held_slots[i]) lookup_generation(held_slots[i], wrap_gen[held_slots[i]]);
+
+    // recycles the branch unit holds across
+    acks = acks_seen;
+    push_recycle(17);
+    foreach (held_slots[i]) repeat (7) push_recycle(held_slots[i]);
+    wait_recycles_done();
+    if (acks_seen - acks != 43) fail($sformatf("%0d of 43 held recycles acknowledged", acks_seen - acks));
+
+    // Slot 22: none held and eight requested while its resolution waits. The eighth must wait
+    // for a sweep to complete, and no slot is free for one, so it is acknowledged only after the
+    // resolution has been dropped.
+    mark_counters();
+    start_stream();
+    resolve_wrap(22, current_gen(22));
+    wait_accepted();
+    acks = acks_seen;
+    repeat (8) push_recycle(22);
+    for (int n = 0; n < 60 && acks_seen - acks < 7; n++) tick();
+    tick(30);
+    if (acks_seen - acks != 7 || !recycle_busy)
+      fail($sformatf("%0d recycles of slot 22 acknowledged while its resolution waits, expected 7",
+                     acks_seen - acks));
+    expect_waiting(1, "slot 22 after seven recycles");
+    read_slot_info(22, data);
+    if (data[2:0] !== 3'd7 || data[6:4] + data[10:8] !== 7)
+      fail($sformatf("SLOT_INFO of slot 22 reads %08h, expected generation 7 and 7 bumps", data));
+    stop_stream();
+    wait_updates_done();
+    expect_counters(0, 1, "slot 22, eight recycles requested while waiting");
+    wait_recycles_done();
+    expect_wrap_miss(22, "slot 22 after eight recycles");
+    wait_sweep_idle();
+
+    // Slot 17, the failing case: one recycle held, a sweep, then seven while the resolution
+    // waits in the staging register
+    apb_write(12'h020, 17);
+    apb_expect_value(12'h024, 32'h0000_0001, "SLOT_INFO of slot 17 after one recycle and a sweep");
+    apb_expect_value(12'h008, 32'h0000_0001, "STATUS with no sweep running");
+    mark_counters();
+    start_stream();
+    resolve_wrap(17, wrap_gen[17]);
+    wait_accepted();
+    expect_waiting(1, "slot 17 before its recycles");
+    acks = acks_seen;
+    repeat (7) push_recycle(17);
+    wait_recycles_done();
+    if (acks_seen - acks != 7)
+      fail($sformatf("%0d of 7 recycles of slot 17 acknowledged", acks_seen - acks));
+    apb_expect_value(12'h024, 32'h0000_0610, "SLOT_INFO of slot 17 after seven more recycles");
+    expect_waiting(1, "slot 17 after its recycles");
+    stop_stream();
+    wait_updates_done();
+    expect_counters(0, 1, "slot 17, one recycle held and seven waiting");
+    expect_wrap_miss(17, "slot 17 back at generation 0");
+
+    // Slot 24: the eighth bump at the edge that takes the resolution into the staging register
+    // and drops it. The resolution is accepted in the slot of a scrub write, so it issues in the
+    // next slot ahead of the running sweep.
+    mark_counters();
+    if (!model.sweep_running) fail("no sweep runs for slot 24's resolution");
+    while (model.sweep_running &&
+           !(model.job_active && !model.job_is_update && model.job_read + 2 == model.now)) tick();
+    start = model.now;
+    resolve_wrap(24, wrap_gen[24]);
+    push_recycle(24);
+    tick(2);
+    if (last_update_edge != start + 1 || last_ack_edge != start + 2 || !model.upd_leaving)
+      fail($sformatf("slot 24: accepted at %0d and bumped at %0d, expected %0d and %0d, and issued %s",
+                     last_update_edge, last_ack_edge, start + 1, start + 2,
+                     model.upd_leaving ? "at the bump" : "later"));
+    wait_quiet();
+    expect_counters(0, 1, "slot 24, bumped at its issue");
+    expect_wrap_miss(24, "slot 24 back at generation 0");
+
+    // Slot 19: seven held, the eighth while the resolution waits in the queue behind a
+    // resolution of slot 18, which must be written
+    mark_counters();
+    start_stream();
+    resolve_wrap(18, current_gen(18));
+    resolve_wrap(19, wrap_gen[19]);
+    wait_accepted();
+    tick();
+    expect_waiting(2, "slots 18 and 19");
+    push_recycle(19);
+    wait_recycles_done();
+    tick(4);
+    stop_stream();
+    wait_updates_done();
+    expect_counters(1, 1, "slot 18 written, slot 19 bumped in the queue");
+    expect_wrap_hit(18, "slot 18, never recycled");
+    expect_wrap_miss(19, "slot 19 back at generation 0");
+
+    // Slot 26: the same behind slot 27, with the eighth bump at the edge of the slot that writes
+    // slot 27's resolution, the last edge before slot 26's resolution is taken from the queue
+    mark_counters();
+    start_stream();
+    resolve_wrap(27, current_gen(27));
+    resolve_wrap(26, wrap_gen[26]);
+    wait_accepted();
+    tick();
+    stop_stream();
+    while (!(model.job_active && model.job_is_update && model.job_read == model.now)) tick();
+    start = model.now;
+    tick();
+    push_recycle(26);
+    wait_recycles_done();
+    if (last_ack_edge != start + 3)
+      fail($sformatf("slot 26: bumped at %0d, slot 27's resolution read at %0d", last_ack_edge, start));
+    wait_updates_done();
+    expect_counters(1, 1, "slot 27 written, slot 26 bumped as slot 27's was written");
+    expect_wrap_hit(27, "slot 27, never recycled");
+    expect_wrap_miss(26, "slot 26 back at generation 0");
+
+    // slot 20: the eighth bump at the accepting edge
+    mark_counters();
+    start = model.now;
+    push_recycle(20);
+    resolve_wrap(20, wrap_gen[20], start + 1);
+    wait_quiet();
+    if (last_update_edge != start + 2 || last_ack_edge != start + 2)
+      fail($sformatf("slot 20: accepted at %0d and bumped at %0d, expected both at %0d",
+                     last_update_edge, last_ack_edge, start + 2));
+    expect_counters(0, 1, "slot 20, bumped at its accept");
+    expect_wrap_miss(20, "slot 20 back at generation 0");
+
+    // slot 23: the same, with a resolution of slot 25 staged ahead of it
+    mark_counters();
+    start_stream();
+    resolve_wrap(25, current_gen(25));
+    wait_accepted();
+    start = model.now;
+    push_recycle(23);
+    resolve_wrap(23, wrap_gen[23], start + 1);
+    tick(6);
+    if (last_update_edge != start + 2 || last_ack_edge != start + 2)
+      fail($sformatf("slot 23: accepted at %0d and bumped at %0d, expected both at %0d",
+                     last_update_edge, last_ack_edge, start + 2));
+    stop_stream();
+    wait_updates_done();
+    expect_counters(1, 1, "slot 25 written, slot 23 bumped at its accept");
+    expect_wrap_hit(25, "slot 25, never recycled");
+    expect_wrap_miss(23, "slot 23 back at generation 0");
+
+    // Slot 21: the eighth bump at the edge after the accept, where the staging register takes a
+    // resolution that finds the queue empty. Lookups then keep it waiting.
+    mark_counters();
+    start_stream();
+    start = model.now;
+    resolve_wrap(21, wrap_gen[21]);
+    push_recycle(21);
+    tick(6);
+    if (last_update_edge != start + 1 || last_ack_edge != start + 2)
+      fail($sformatf("slot 21: accepted at %0d and bumped at %0d, expected %0d and %0d",
+                     last_update_edge, last_ack_edge, start + 1, start + 2));
+    stop_stream();
+    wait_updates_done();
+    expect_counters(0, 1, "slot 21, bumped as it was staged");
+    expect_wrap_miss(21, "slot 21 back at generation 0");
+
+    // slot 17 trained again at its current generation
+    if (current_gen(17) !== 0) fail($sformatf("slot 17 at generation %0d", current_gen(17)));
+    wrap_target[17] = near_target(branch_at(wrap_packet[17], 0), 42'h0f0_0f0f);
+    mark_counters();
+    resolve_wrap(17, current_gen(17));
+    wait_updates_done();
+    expect_counters(1, 0, "slot 17 trained again");
+    expect_wrap_hit(17, "slot 17 trained again");
+  endtask
+
+  // ------------------------------------------------------------------
   // run
 
   initial begin
@@ -2471,6 +2763,7 @@ module btb_tb;
     apb_checked = 0;
     slot_sel_alternative_valid = 0;
     slot_sel_alternative = 0;
+    stream_on = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2523,6 +2816,7 @@ module btb_tb;
       "fill_race":  test_fill_race();
       "scrub_loop": test_scrub_loop();
       "far_branch": test_far_branch();
+      "recycle_wrap": test_recycle_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -14,7 +14,7 @@
      logic [11:0] tag;
      logic [4:0]  slot;
      logic [2:0]  gen;
-@@ -211,6 +218,18 @@
+@@ -212,6 +219,18 @@
      logic [3:0]  lk_ind_word [8];
      logic [1:0]  lk_ind_kind [8];
      logic [45:0] lk_ind_target [8];
@@ -33,7 +33,7 @@
  
      // the lookup whose final prediction is out
      logic [45:0] final_addr;
-@@ -219,6 +238,7 @@
+@@ -220,6 +239,7 @@
  
      // registers
      bit          pred_off;
@@ -41,7 +41,7 @@
      logic [4:0]  slot_sel;
      logic [31:0] lookups;
      logic [31:0] final_hits;
-@@ -226,6 +246,11 @@
+@@ -227,6 +247,11 @@
      logic [31:0] dropped;
      logic [31:0] recycles;
  
@@ -53,7 +53,7 @@
      // register values at each step, for APB reads
      realtime     hist_time [HISTORY];
      int          hist_state [HISTORY];
-@@ -244,6 +269,8 @@
+@@ -245,6 +270,8 @@
        now = -1;
        rst_sample1 = 1;
        rst_sample2 = 1;
@@ -62,7 +62,7 @@
        hist_next = 0;
        for (int i = 0; i < HISTORY; i++) begin
          hist_time[i] = -1.0;
-@@ -311,6 +338,7 @@
+@@ -312,6 +339,7 @@
        recent_count = 0;
        rewrite_pending = 0;
        pred_off = 0;
@@ -70,7 +70,7 @@
        slot_sel = 0;
        lookups = 0;
        final_hits = 0;
-@@ -460,6 +488,7 @@
+@@ -468,6 +496,7 @@
  
        // searches of L0 as it stands after this edge
        l0_search(now - 1);
@@ -78,7 +78,7 @@
        if (job_active && job_is_update && job_read == now - 1) update_search();
  
        // this slot
-@@ -501,6 +530,8 @@
+@@ -509,6 +538,8 @@
        lk_ind_word[ring] = 0;
        lk_ind_kind[ring] = 0;
        lk_ind_target[ring] = 0;
@@ -87,7 +87,7 @@
        for (int w = 0; w < 16; w++) begin
          lk_main_hit[ring][w] = 0;
          lk_main[ring][w] = '0;
-@@ -574,39 +605,21 @@
+@@ -582,39 +613,21 @@
        return lk_ind_hit[ring] && lk_ind_word[ring] == word;
      endfunction
  
@@ -135,7 +135,7 @@
            logic [1:0] kind;
            logic [45:0] target;
            bit hit = 1;
-@@ -617,23 +630,72 @@
+@@ -625,23 +638,72 @@
              kind = lk_main[ring][w].kind;
              target = {lk_packet[ring][41:38], lk_main[ring][w].offset};
            end
@@ -214,7 +214,7 @@
      // L0 fill of the lookup accepted at the given edge, with its drop rules
      function void l0_fill(longint lookup_at);
        int ring;
-@@ -958,7 +1020,7 @@
+@@ -967,7 +1029,7 @@
      function logic [31:0] register_value(int index);
        case (index)
          REG_ID:         return 32'h4254_4231;
@@ -225,7 +225,7 @@
          REG_FINAL_HITS: return final_hits;
 --- a/tb/btb_tb.sv
 +++ b/tb/btb_tb.sv
-@@ -434,6 +434,65 @@
+@@ -438,6 +438,65 @@
      end
    endfunction
  
@@ -291,7 +291,7 @@
    function automatic void core_step();
      core_inputs_t in;
      bit accepted;
-@@ -463,6 +522,7 @@
+@@ -467,6 +526,7 @@
      seen = dut_outputs();
  
      if (model.known) begin
@@ -299,7 +299,7 @@
        compare_outputs();
        if (model.errors > 0) begin
          fail($sformatf("model assertion: %s", model.last_error));
-@@ -547,7 +607,12 @@
+@@ -551,7 +611,12 @@
    function automatic void apply_write(apb_request_t request);
      int index = register_index(request.addr);
      case (index)
@@ -313,7 +313,7 @@
        REG_SLOT_SEL:   if (request.strb[0]) model.slot_sel = request.data[4:0];
        REG_LOOKUPS:    model.lookups = 0;
        REG_FINAL_HITS: model.final_hits = 0;
-@@ -643,6 +708,11 @@
+@@ -647,6 +712,11 @@
    function automatic void apb_start();
      if (apb_queue.size() == 0 || !apb_rst_n) return;
      apb_current = apb_queue.pop_front();
@@ -325,7 +325,7 @@
      apb_psel = 1;
      apb_penable = 0;
      apb_pwrite = apb_current.write;
-@@ -657,6 +727,7 @@
+@@ -661,6 +731,7 @@
  
    function automatic void apb_finish(logic [31:0] data, bit err);
      int slot = apb_current.ticket % 64;
@@ -333,7 +333,7 @@
      apb_result_data[slot] = data;
      apb_result_err[slot] = err;
      apb_finished++;
-@@ -698,6 +769,8 @@
+@@ -702,6 +773,8 @@
            slot_sel_alternative_valid = 1;
            slot_sel_alternative = apb_current.data[4:0];
          end
@@ -342,7 +342,7 @@
          apb_finish(0, 0);
        end
        apb_drive_idle();
-@@ -965,6 +1038,9 @@
+@@ -969,6 +1042,9 @@
      $display("FIGURE cycles %0d", cycles);
      $display("%0d lookups, %0d resolutions, %0d recycles, %0d APB accesses checked",
               lookups_seen, updates_seen, acks_seen, apb_checked);
@@ -352,7 +352,7 @@
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures", failures);
      $finish;
-@@ -1799,13 +1875,13 @@
+@@ -1803,13 +1879,13 @@
  
      // CTRL and its strobe
      apb_expect_value(12'h004, 0, "CTRL after reset");
@@ -369,7 +369,7 @@
      apb_expect_value(12'h007, 0, "CTRL cleared");
  
      // SLOT_SEL and its strobe
-@@ -2416,6 +2492,350 @@
+@@ -2708,6 +2784,350 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -720,10 +720,10 @@
    // run
  
    initial begin
-@@ -2471,6 +2891,11 @@
-     apb_checked = 0;
+@@ -2764,6 +3184,11 @@
      slot_sel_alternative_valid = 0;
      slot_sel_alternative = 0;
+     stream_on = 0;
 +    window_lookups = 0;
 +    window_new_value = 0;
 +    for (int i = 0; i < 8; i++) early_fits_lookup[i] = -1;
@@ -732,10 +732,10 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2523,6 +2948,13 @@
-       "fill_race":  test_fill_race();
+@@ -2817,6 +3242,13 @@
        "scrub_loop": test_scrub_loop();
        "far_branch": test_far_branch();
+       "recycle_wrap": test_recycle_wrap();
 +      "ind_off": begin
 +        test_ind_off();
 +        next_part();

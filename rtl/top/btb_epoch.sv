@@ -19,6 +19,7 @@ module btb_epoch (
   output logic [2:0] lookup_gen,
   input  logic [4:0] check_slot,
   output logic [2:0] check_gen,
+  output logic       check_bump,
   input  logic [4:0] info_slot,
   output logic [2:0] info_gen,
   output logic [2:0] info_old,
@@ -115,7 +116,8 @@ module btb_epoch (
 
   // read ports, the last one as it stands after the edge
   assign lookup_gen = generation[lookup_slot];
-  assign check_gen  = generation[check_slot] + {2'b00, bump & (request_slot_q == check_slot)};
+  assign check_bump = bump & (request_slot_q == check_slot);
+  assign check_gen  = generation[check_slot] + {2'b00, check_bump};
   assign info_gen   = generation[info_slot];
   assign info_old   = old_count[info_slot];
   assign info_new   = new_count[info_slot];

@@ -28,9 +28,11 @@ module btb_maint_sched (
   output logic            take,
   output logic            staged,
   output logic            leave,
+  input  logic            next_recycled,
 
   output logic [4:0]      check_slot,
   input  logic [2:0]      check_gen,
+  input  logic            check_bump,
 
   input  logic            sweep_running_next,
   output logic            sweep_done,
@@ -268,11 +270,19 @@ module btb_maint_sched (
   end
 
   // The staleness is judged on the generation as it stands after the edge, so that a bump at
-  // that edge counts for the slot it starts.
-  assign check_slot = take ? next_slot : staged_slot;
+  // that edge counts for the slot it starts. It is held until the next take, because eight
+  // bumps while the resolution waits bring the generation back round.
+  logic stale_before;
+
+  assign check_slot   = take ? next_slot : staged_slot;
+  assign stale_before = take ? next_recycled : staged_stale;
 
   always_ff @(posedge clk) begin
-    staged_stale <= (take ? next_gen : staged_gen) != check_gen;
+    if (!rst_n) begin
+      staged_stale <= 1'b0;
+    end else begin
+      staged_stale <= stale_before | check_bump | ((take ? next_gen : staged_gen) != check_gen);
+    end
   end
 
   // entry written for the resolution

@@ -172,6 +172,7 @@ module btb_top (
   logic       sweep_running_next;
   logic [4:0] check_slot;
   logic [2:0] check_gen;
+  logic       check_bump;
   logic [4:0] slot_select;
   logic [2:0] info_gen;
   logic [2:0] info_old;
@@ -193,6 +194,7 @@ module btb_top (
     .lookup_gen         (lookup_gen),
     .check_slot         (check_slot),
     .check_gen          (check_gen),
+    .check_bump         (check_bump),
     .info_slot          (slot_select),
     .info_gen           (info_gen),
     .info_old           (info_old),
@@ -214,33 +216,37 @@ module btb_top (
   logic        take;
   logic        staged;
   logic        leave;
+  logic        next_recycled;
   logic [3:0]  waiting;
 
   btb_update_queue u_update_queue (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .upd_valid   (upd_valid),
-    .upd_ready   (upd_ready),
-    .upd_addr    (upd_addr),
-    .upd_slot    (upd_slot),
-    .upd_gen     (upd_gen),
-    .upd_hist    (upd_hist),
-    .upd_target  (upd_target),
-    .upd_type    (upd_type),
-    .upd_taken   (upd_taken),
-    .next_valid  (next_valid),
-    .next_addr   (next_addr),
-    .next_slot   (next_slot),
-    .next_gen    (next_gen),
-    .next_hist   (next_hist),
-    .next_target (next_target),
-    .next_type   (next_type),
-    .next_taken  (next_taken),
-    .take        (take),
-    .staged      (staged),
-    .leave       (leave),
-    .waiting     (waiting)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .upd_valid     (upd_valid),
+    .upd_ready     (upd_ready),
+    .upd_addr      (upd_addr),
+    .upd_slot      (upd_slot),
+    .upd_gen       (upd_gen),
+    .upd_hist      (upd_hist),
+    .upd_target    (upd_target),
+    .upd_type      (upd_type),
+    .upd_taken     (upd_taken),
+    .next_valid    (next_valid),
+    .next_addr     (next_addr),
+    .next_slot     (next_slot),
+    .next_gen      (next_gen),
+    .next_hist     (next_hist),
+    .next_target   (next_target),
+    .next_type     (next_type),
+    .next_taken    (next_taken),
+    .take          (take),
+    .staged        (staged),
+    .leave         (leave),
+    .next_recycled (next_recycled),
+    .epoch_valid   (epoch_valid),
+    .epoch_slot    (epoch_slot),
+    .waiting       (waiting)
   );
 
   // scheduler and request bus
@@ -293,8 +299,10 @@ module btb_top (
     .take               (take),
     .staged             (staged),
     .leave              (leave),
+    .next_recycled      (next_recycled),
     .check_slot         (check_slot),
     .check_gen          (check_gen),
+    .check_bump         (check_bump),
     .sweep_running_next (sweep_running_next),
     .sweep_done         (sweep_done),
     .req_lookup         (req_lookup),

@@ -3,7 +3,9 @@
 // scheduler takes the oldest resolution into its staging register, straight from the receiving
 // register when the queue is empty, so a resolution accepted at edge a can issue in slot a+1.
 // The waiting count covers the receiving register, the queue and the staged resolution until it
-// issues or is dropped, and upd_ready is registered from it and the accept.
+// issues or is dropped, and upd_ready is registered from it and the accept. Each waiting
+// resolution carries a flag that is set when the epoch broadcast names its slot, so that a
+// recycle while it waits drops it even when the slot's generation comes round again.
 module btb_update_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,11 +32,16 @@ module btb_update_queue (
   input  logic        take,
   input  logic        staged,
   input  logic        leave,
+  output logic        next_recycled,
+
+  input  logic        epoch_valid,
+  input  logic [4:0]  epoch_slot,
 
   output logic [3:0]  waiting
 );
 
   localparam int EntryBits = 119;
+  localparam int SlotLsb   = 68;
 
   logic                      receive_valid;
   logic [EntryBits-1:0]      receive_entry;
@@ -66,6 +73,11 @@ module btb_update_queue (
     receive_entry <= {upd_addr, upd_slot, upd_gen, upd_hist, upd_target, upd_type, upd_taken};
   end
 
+  // A broadcast in the cycle after the accept is a bump at the accept edge itself.
+  logic receive_recycled;
+
+  assign receive_recycled = epoch_valid & (epoch_slot == receive_entry[SlotLsb +: 5]);
+
   // queue
   logic queue_empty;
   logic from_queue;
@@ -91,13 +103,19 @@ module btb_update_queue (
     end
   end
 
+  logic [7:0] recycled;
+
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic                 entry_clk;
     logic [EntryBits-1:0] stored;
+    logic                 written;
+    logic                 flag;
+
+    assign written = store_push & (write_index == 3'(i));
 
     btb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store_push & (write_index == 3'(i))),
+      .enable      (written),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -107,11 +125,25 @@ module btb_update_queue (
     end
 
     assign entry[i] = stored;
+
+    // recycled while waiting
+    assign recycled[i] = flag | (epoch_valid & (epoch_slot == stored[SlotLsb +: 5]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flag <= 1'b0;
+      end else if (written) begin
+        flag <= receive_recycled;
+      end else begin
+        flag <= recycled[i];
+      end
+    end
   end
 
   // oldest resolution not yet staged
   assign next_valid = !queue_empty | receive_valid;
   assign {next_addr, next_slot, next_gen, next_hist, next_target, next_type, next_taken} =
     queue_empty ? receive_entry : entry[read_index];
+  assign next_recycled = queue_empty ? receive_recycled : recycled[read_index];
 
 endmodule
