@@ -138,9 +138,13 @@ Clocks and resets
 ``clk`` runs at 847 ps (800 ps in the 1.25 GHz grade) and ``apb_clk`` at 10 ns, asynchronous to
 each other. Both enter on the
 west edge. ``rst_n`` and ``apb_rst_n`` are asynchronous at the pins, active low, and each may be
-asserted alone. The core reset needs ``clk`` running for at least three edges to take effect
-and five to release ``fetch_ready`` (see the interface description, Reset). In test mode both
-synchronized resets are held inactive.
+asserted alone. One ``clk`` edge that samples ``rst_n`` low is enough for a core reset, and each
+bank then sees a reset of one edge. ``clk`` must then run for the edges that the interface
+description gives (Reset), three from that edge for the reset to take effect and five from
+the first edge that samples ``rst_n`` high for ``fetch_ready`` to rise. ``apb_rst_n`` is
+synchronized into both clocks and has a minimum width in each, so at power-up it must not be
+released, and the APB must not be accessed, before ``clk`` has run (interface description,
+Reset). In test mode both synchronized resets are held inactive.
 
 Port budgets
 ------------

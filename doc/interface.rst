@@ -172,18 +172,22 @@ generation equal the lookup's, and ``stored ^ G(P,H)`` equals ``{4'b0, w}``. The
 table's result for a lookup is the hitting way with the smallest ``w`` at or after ``O`` (the
 lowest way on a tie); it serves the chosen branch only if its ``w`` equals the branch's word.
 
-Within a quarter a branch can be visible in L0 and in the main table at once; both then
-hold the same data. Where the L0 and the main table hit at the same position, L0 supplies
-the data.
+Within a quarter a branch can be visible in L0 and in the main table at once. Both then
+hold the same data, unless L0 took the entry from a main-table entry written for an aliasing
+packet (same set and same ``T``). A lookup fills L0 under its own packet, and a later update
+of the aliasing packet rewrites the main-table entry but not that L0 entry, which keeps the
+old data. Where the L0 and the main table hit at the same position, L0 supplies the data.
 
 Updates
 -------
 
 A resolution is accepted at an edge that samples ``upd_valid`` and ``upd_ready`` high. It is
-then *waiting*. ``upd_ready`` is high in a cycle exactly when fewer than 8 resolutions are
-waiting just after the edge that starts it. A waiting resolution leaves the queue at the end of the
-slot in which it issues or is dropped (see Maintenance). Resolutions issue in the order
-accepted.
+then *waiting*. A resolution need not be held until it is accepted. ``upd_valid`` and the
+update bus may change before the handshake, because the block takes only a resolution sampled
+with both signals high. ``upd_ready`` is high in a cycle exactly when fewer than 8 resolutions
+are waiting just after the edge that starts it. A waiting resolution leaves the queue at the
+end of the slot in which it issues or is dropped (see Maintenance). Resolutions issue in the
+order accepted.
 
 With ``P``, ``p``, ``Q`` taken from ``upd_addr``:
 
@@ -207,7 +211,8 @@ Indirect table, set ``J(P, upd_hist)``. The branch's way is the lowest way whose
 
 * far and not a removal: the entry (``upd_type``, stored tag, ``upd_slot``, ``upd_gen``,
   ``upd_target``) is written to the branch's way, else the lowest empty or stale way, else
-  way ``irr`` (2 bits, advances modulo 4, 0 after reset);
+  way ``irr``, which then advances by one (modulo 4). ``irr`` is 2 bits, 0 after reset, and
+  moves only when the new entry goes to way ``irr``;
 * otherwise the branch's way, if any, is set to all zeros.
 
 L0 of bank ``Q``. Every valid entry with the update's packet, position and slot (any
@@ -219,9 +224,11 @@ An entry is *stale* when its generation is not the current generation of its slo
 bumps at edges up to and including the slot of the update's read.
 
 An update is *dropped* when, in the slot where it would issue, ``upd_gen`` is not
-``gen[upd_slot]`` (counting bumps up to and including that slot's edge). A dropped update
-changes no table. So a resolution of a recycled context never enters the tables, whether it
-was accepted before or after the recycle.
+``gen[upd_slot]`` (counting bumps up to and including that slot's edge), or when its slot
+has been bumped at any edge from the edge that accepted it up to and including that slot's
+edge. A dropped update changes no table. So a resolution of a recycled context never enters
+the tables, whether it was accepted before or after the recycle, provided the branch unit
+did not hold it across eight recycles before the handshake.
 
 L0 fills
 ~~~~~~~~
@@ -231,7 +238,9 @@ quarter at or after the offset) and no L0 hit at ``pm`` fills L0 of bank ``Q`` w
 at edge ``t+4`` for a lookup accepted at edge ``t``. The fill goes to the lowest invalid L0
 entry, else to entry ``lrr``, which then advances by one (modulo ``L0_ENTRIES``, 0 after
 reset). It takes effect for lookups accepted at edge ``t+3`` and later (a lookup accepted at
-edge ``t'`` searches L0 as it stands after edge ``t'+1``).
+edge ``t'`` searches L0 as it stands after edge ``t'+1``). When a fill falls on the edge of a
+clear by slot (see Epochs), its entry is chosen from L0 as it stood before that edge, and the
+fill stays valid.
 
 The fill is dropped when any of these holds:
 
@@ -243,8 +252,8 @@ The fill is dropped when any of these holds:
 4. a fill at edge ``t+2`` or ``t+3`` into bank ``Q`` (one that was not dropped) holds the same
    packet, position, slot and generation.
 
-Rules 1 and 2 keep L0 from holding data older than the last update, and rule 4 keeps L0
-from holding one branch twice.
+Rules 1 and 2 keep an L0 entry from holding data older than the last update of its own
+packet, and rule 4 keeps L0 from holding one branch twice.
 
 Maintenance
 -----------
@@ -268,8 +277,8 @@ ends before the next begins.
    the kind not chosen last time is taken (after reset "last time" counts as a scrub, so an
    update goes first). A waiting resolution is eligible from the slot after its accepting
    edge.
-4. A chosen update that is stale (see Updates) is dropped in this slot; the slot does
-   nothing else and counts as an update for rule 3.
+4. A chosen update that meets the drop rule (see Updates) is dropped in this slot; the
+   slot does nothing else and counts as an update for rule 3.
 
 Slots that carry lookups carry no maintenance; a job that has read waits for its write.
 
@@ -279,14 +288,14 @@ Epochs and scrubbing
 Each of the 32 slots has a generation ``gen[s]`` (3 bits) and two counts: ``old[s]``, bumps
 before the running sweep started, and ``new[s]``, bumps since. All are 0 after reset.
 
-Recycle handshake. The MMU raises ``slot_req`` with ``slot_id`` and holds both until it samples
-``slot_ack`` high. It may present the next request in the cycle after. The block raises
-``slot_ack`` for one cycle at edge ``A`` (the *bump*) when a request was sampled at edge ``A-1``,
-``old[s] + new[s] < 7`` after edge ``A-1``, and neither ``A-1`` nor ``A-2`` was a bump. So a
-recycle takes at least three cycles. At edge ``A``, ``gen[s]`` increments (modulo 8) and
-``new[s]`` increments. Lookups accepted at edge ``A`` and later use the new generation.
-L0 entries of slot ``s`` become invalid at edge ``A+2``. Recycles are acknowledged from
-edge ``F0``.
+Recycle handshake. The MMU raises ``slot_req`` with ``slot_id`` and holds both until it
+samples ``slot_ack`` high. It may present the next request in the cycle after. The block
+raises ``slot_ack`` for one cycle at edge ``A`` (the *bump*) when a request was sampled at
+edge ``A-1``, ``old[s] + new[s] < 7`` after edge ``A-1``, and neither ``A-1`` nor ``A-2`` was
+a bump. So a recycle takes at least three cycles. At edge ``A``, ``gen[s]`` increments (modulo
+8) and ``new[s]`` increments. Lookups accepted at edge ``A`` and later use the new generation.
+L0 entries of slot ``s`` become invalid at edge ``A+2``, even one that an update rewrites at
+that edge. Recycles are acknowledged from edge ``F0``.
 
 Sweeps. A sweep starts at any edge where no sweep is running and some ``old`` or ``new`` is
 not 0 (checked after the previous edge): ``old[s]`` takes ``old[s] + new[s]`` and ``new[s]``
@@ -312,9 +321,18 @@ edge that samples ``rst_n`` low, until release. If ``k`` is the first edge that 
 ``upd_ready`` rise at edge ``k+4``, so ``F0 = k+5`` and the first lookup or resolution can be
 accepted there. The APB keeps working; accesses get an error while the core is in reset.
 
-APB reset (``apb_rst_n`` low). ``apb_pready`` and ``apb_pslverr`` are 0 during it, and
-``apb_prdata`` is 0. The core keeps running and predicting. An access interrupted by the APB
-reset may or may not take effect. Registers in the core domain keep their values.
+APB reset (``apb_rst_n`` low). ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from
+edge ``j+2`` of ``apb_clk``, where ``j`` is the first ``apb_clk`` edge that samples
+``apb_rst_n`` low, until release. An access in progress when ``apb_rst_n`` falls may complete
+at ``j`` or ``j+1`` with any data, which the master, being in reset, ignores. The core keeps
+running and predicting. An access interrupted by the APB reset may or may not take effect.
+Registers in the core domain keep their values.
+
+``apb_rst_n`` is synchronized into ``apb_clk`` for the APB side and into ``clk`` for the
+responder, so it must be held low across at least two rising edges of ``apb_clk`` and three
+of ``clk``. A shorter pulse can reset the responder alone, and a read in flight then
+completes with data 0 and no error. At power-up too, ``apb_rst_n`` must not be released, and
+the APB must not be accessed, before ``clk`` has run for three edges.
 
 In test mode both synchronized resets are held inactive.
 
@@ -323,9 +341,10 @@ Registers
 
 APB4 slave with 32-bit data. ``apb_paddr[1:0]`` is ignored, ``apb_pprot`` is ignored. Each
 access is carried into the ``clk`` domain and answered there, so it takes several cycles of
-both clocks; ``apb_pready`` is low until the answer arrives. ``apb_pslverr`` is 1 exactly when the
-access had no effect: an unmapped offset, a write to a read-only register, or any access
-while the core is in reset. Reads with an error return 0.
+both clocks; ``apb_pready`` is low until the answer arrives. ``apb_pslverr`` is 1 exactly for
+an access to an unmapped offset, a write to a read-only register and any access while the core
+is in reset. Such an access has no effect, and a read with an error returns 0. A write to CTRL
+or SLOT_SEL with ``apb_pstrb[0]`` at 0 completes without error and changes nothing.
 
 ======  ===========  ======  =========================================================
 Offset  Name         Access  Fields
@@ -336,8 +355,8 @@ Offset  Name         Access  Fields
                              0 are written together, only where ``apb_pstrb[0]`` is 1
 0x008   STATUS       RO      bit 0 CLEAR_DONE (slot ``F0+256`` reached), bit 1 SWEEP_RUN, bits [11:8] resolutions
                              waiting, bits [23:16] the row the running sweep scrubs
-                             next (a row counts as done once its write has issued;
-                             0 when no sweep runs)
+                             next (a row counts as done at the edge that ends the
+                             slot carrying its write; 0 when no sweep runs)
 0x00C   LOOKUPS      RW0     lookups accepted
 0x010   FINAL_HITS   RW0     final predictions with ``hit`` 1
 0x014   UPDATES      RW0     updates issued (not dropped)
@@ -364,14 +383,16 @@ Lookup and update on one set                      The lookup sees the tables as 
                                                   later slot is seen by lookups accepted
                                                   at edges after that slot.
 Lookup and update on one branch in flight         The fill rules drop the fill, so L0
-                                                  never keeps data older than the update.
+                                                  never keeps data of the update's packet
+                                                  older than the update.
 Two lookups of one packet in a row                Both may miss L0; only the first fill
                                                   is kept (fill rule 4).
 Fill against update (read before, write after)    Fill dropped (fill rule 1).
 Recycle against lookup                            Lookups accepted at the bump edge or
                                                   later use the new generation; earlier
                                                   ones may still hit old entries.
-Recycle against queued update                     The update is dropped at issue.
+Recycle against queued update                     The update is dropped at issue, however
+                                                  many recycles come while it waits.
 Recycle against an update between read and        The update is written with its old
 write                                             generation; that entry is stale at once
                                                   and a later sweep clears it.
@@ -404,5 +425,6 @@ Integration
 
 The fetch unit must take one prediction of each kind per lookup in the cycles given above;
 there is no back-pressure on predictions. The branch unit must return ``pred_final_gen`` as
-``upd_gen`` and must not hold a resolution across eight recycles of its slot, because a
-generation that has come back round cannot be told from the one it was predicted with.
+``upd_gen`` and must not hold a resolution across eight recycles of its slot before the block
+accepts it, because a generation that has come back round cannot be told from the one it was
+predicted with.

@@ -122,7 +122,8 @@ req_tag[11:0]         in    ``T(P)`` of the lookup or update
 req_pos[1:0]          in    position of the update's branch
 req_type[1:0]         in    entry type the update writes; 0 for a removal
 req_offset[41:0]      in    target offset the update writes (0 when far)
-epoch_valid           in    a bump, one cycle
+epoch_valid           in    a bump at edge ``A``, in slot ``A`` only and captured at
+                            ``A+1`` (shadow and L0 clear by slot at ``A+2``)
 epoch_slot[4:0]       in    its slot
 epoch_gen[2:0]        in    the slot's new generation
 early_hit             out   L0 result of the slot two edges earlier (from ``t+2``)
@@ -136,8 +137,18 @@ res_target[45:0]      out
 ====================  ====  =========================================================
 
 The top drives ``req_op`` only to bank ``Q`` for UREAD and UWRITE, and to every bank for CLEAR,
-SREAD and SWRITE. A bank's outputs are 0 in cycles with no lookup result. ``req_tag`` is
-computed once at the top so that the 34-bit fold is not repeated in four partitions.
+SREAD and SWRITE. In the slots of the initial clear it drives ``req_lookup`` 0 and ``req_op``
+CLEAR with the clear's row on ``req_row``, whether or not the slot carries a lookup.
+``req_tag`` is computed once at the top so that the 34-bit fold is not repeated in four
+partitions.
+
+In the cycle after the edge at which a bank's reset first acts (``c+1`` when the bank first
+samples its ``rst_n`` low at edge ``c``), only ``early_hit`` and ``res_hit`` are 0 and the other
+outputs are free, and at all other times position, type and target are 0 whenever the hit
+beside them is 0 (no lookup, or a lookup that misses) and the target is 0 on a hit of type 3.
+In that cycle the data registers, which have no reset, hold the ``res_`` data of the lookup
+captured at ``c-1`` and the ``early_`` data of the one captured at ``c``. The top takes a bank's
+data only with its hit, so this does not show at the block's ports.
 
 Bank
 ~~~~
@@ -179,17 +190,25 @@ Fetch stage. Inputs are registered at the hub under their pins (edge ``t``) and 
 leave from registers there, so the fetch unit's budgets see only a flop at each pin.
 
 Epoch. ``gen``, ``old`` and ``new`` for 32 slots, the recycle handshake with its input
-registers, and the sweep running flag and completion. A bump is also registered onto
-``epoch_`` for the banks (arriving at ``A+1``) and into the indirect table's own copy of the
-generations (at ``A+1``), so that both judge staleness by the bumps up to the slot's edge.
+registers, and the sweep running flag and completion. A bump at edge ``A`` is also registered
+onto ``epoch_``, which carries it in slot ``A`` to the banks (captured at ``A+1``), to the
+update queue and to the indirect table's own copy of the generations (written at ``A+1``), so
+that the banks and the indirect table judge staleness by the bumps up to the slot's edge.
 
 Update queue. A receiving register at the hub takes the bus, and an 8-entry queue behind it
-holds resolutions for issue. The count of waiting resolutions drives ``upd_ready``.
+holds resolutions for issue. The count of waiting resolutions drives ``upd_ready``. Every
+queue entry carries a recycled flag, set when the epoch broadcast (``epoch_valid`` and
+``epoch_slot``, in slot ``A`` for a bump at edge ``A``) names the entry's slot. The receiving
+register makes the same comparison in the one cycle it holds a resolution, so a bump at the
+accepting edge counts too.
 
 Scheduler. It counts the 256 clear slots after release, then gives free slots to jobs by
 the rules of the interface description (Maintenance). It computes ``T(P)``, the mask, the far
 and removal decisions and the bank entry to write, and drives the request bus and the
-indirect table's operation.
+indirect table's operation. The oldest resolution waits in a staging register until it issues
+or is dropped, and the register's stale bit is sticky. It is set from the entry's recycled
+flag, by a bump of its slot at the take edge or later, or by a generation mismatch, and it
+holds until the next take.
 
 Indirect. Two SRAMs, ways ``2k`` and ``2k+1`` in SRAM ``k``. In cycle 2 it compares four ways and
 picks the hit with the smallest word at or after the offset, registered at ``t+2``, and sent

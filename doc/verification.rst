@@ -37,7 +37,10 @@ Latency                ``pred_early_valid`` 4 edges and ``pred_final_valid`` 5 e
                        every accepted lookup, and at no other time, from the ports alone
 Epochs                 Every hit names a branch that a resolution wrote in the lookup's own
                        epoch, where epochs count every recycle since reset, so a
-                       generation that has come round again cannot hide a stale entry
+                       generation that has come round again cannot hide a stale entry. A
+                       resolution counts for the latest epoch of its generation at or
+                       before the slot's current one, and one accepted at an edge that
+                       bumps its slot counts for none
 L0 copies              In the model, no fill makes a second copy of a branch and no
                        lookup finds two
 Expectations           Directed lookups carry the prediction the test means, checked at
@@ -150,6 +153,20 @@ last column names the findings of the design review (Design review) that each ru
        a near branch after it; the last word of the address space; a far branch backwards; the
        far branch made near, far again and removed
      - N3, R7
+   * - ``+test=recycle_wrap +seed=12``
+     - Resolutions held across eight recycles of their slot in all, split between the branch
+       unit and the block, with a sweep completed in between so that the seven-bump limit lets
+       the eighth through. Slot 17 is held across one recycle and waits through seven more
+       while lookups take every slot. In other slots seven are held and the eighth comes while
+       the resolution waits in the queue behind another, at the edge that writes the one ahead,
+       at the accepting edge (alone and queued), one edge later as it is staged, and at the
+       edge of its issue slot. Each must be dropped: DROPPED counts it, UPDATES does not, and
+       the slot's next lookup misses. A slot with eight recycles requested while its resolution
+       waits gets seven, and the eighth waits with ``slot_ack`` low until the resolution has
+       been dropped. Resolutions of slots not recycled, queued alongside, and slot 17 trained
+       again at its current generation must be written and hit. STATUS and SLOT_INFO are read
+       at each step
+     - D1
 
 R1 is covered by the latency check in every run, R11 by the four-state simulation of every
 run, and R2 by the floorplan check rather than the testbench. Sign-off's bench check of commit
@@ -197,21 +214,13 @@ The testbench takes these readings, each from the intent of the interface descri
 
 * The edges ``j`` and ``j+1`` of a core reset still run as usual, so lookups accepted there are
   lost at ``j+2`` with the rest.
-* When a fill, an update's L0 rewrite and a clear by slot meet at one edge, the fill's entry
-  is chosen from the L0 as it stood before that edge and stays valid, and a clear by slot wins
-  over a rewrite of the same entry.
 * A sweep may start during the initial clear, since the start rule has no exception. Its rows
   are scrubbed from slot ``F0+256`` on.
-* ``STATUS`` bits [11:8] count waiting resolutions as ``upd_ready`` does. Bits [23:16] may count
-  either the rows read or the rows written, and both are accepted.
+* ``STATUS`` bits [11:8] count waiting resolutions as ``upd_ready`` does.
 * For an APB access, the core is in reset from ``j+2`` while ``rst_n`` stays low, and running from
   ``F0``. At the edges ``j``, ``j+1`` and ``k`` to ``k+4`` either answer is accepted. A write
   reported without error must show in a later read, unless a core reset followed it, and a
   failed one must not.
-* The APB outputs must be 0 from the third ``apb_clk`` edge that samples ``apb_rst_n`` low.
-  ``apb_pready`` outside an access phase is an error, except in the first two edges of an APB
-  reset, where the synchronizer may still let an access that the master has abandoned
-  complete.
 * An access in the first cycle after an APB reset starts its setup phase at the edge that
   first samples ``apb_rst_n`` high. It must complete once the reset has passed the
   synchronizer.
