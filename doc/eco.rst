@@ -142,54 +142,58 @@ that both take. The indirect result is registered once in the indirect table
 (``u_indirect.result_hit``, edge ``t+2``), and the hub copies it into the early register at
 ``t+3`` and into the final register at ``t+4``. A gate on ``result_hit``'s input therefore
 serves both predictions and cannot let them disagree. ``result_hit`` sits in the west region
-above the indirect SRAMs, near the APB registers that hold CTRL, so one gate and short nets do
-it. In the layout the gate joins the reset term of the AND that feeds ``result_hit``, which is
+above the indirect SRAMs, near the spare flop that holds IND_OFF, so one gate and short nets do
+it. In the layout the gate joins the reset term of the OA21 that feeds ``result_hit``, which is
 off the hit's path, so the register's next state is ``|win & released & ~ind_off`` as in the
-RTL patch. In the release 1.1 base's flow timing at SS its input has +158 ps of setup slack (the
-worst path of the I/O ECO revision is ``lookup_valid`` into bank 3, far from here).
+RTL patch. In the base's flow timing at SS that input has +188 ps of setup slack (the worst
+path of the I/O ECO revision ends at an update-queue receive register, far from here).
 
 The other place would be the hub's select, where the indirect result meets the banks'. It is
-about 400 um east of the APB registers, it would need repeaters at the I/O ECO's 115 um
-spacing, and a gate there would be sampled twice (at ``t+3`` for the early prediction and
-``t+4`` for the final one), so it was not chosen. The RTL patch gates ``result_hit`` in the
-same place, so the metal-only netlist matches it register by register.
+about 320 um east of ``result_hit`` and the IND_OFF flop, it would need repeaters at the I/O
+ECO's 115 um spacing, and a gate there would be sampled twice (at ``t+3`` for the early
+prediction and ``t+4`` for the final one), so it was not chosen. The RTL patch gates
+``result_hit`` in the same place, so the metal-only netlist matches it register by register.
 
 Spares used
 ~~~~~~~~~~~
 
 ``eco/ind_off/metal.tcl`` maps each gate of the RTL patch onto a named spare and gives the
-reasoning and the existing nets it taps. It uses twelve spares in three clusters of the west
-region, and no base cell changes.
+reasoning and the existing nets it taps. It uses fourteen spares in five clusters: apb1 and
+ind in the west region, s0 and s1 on either side of the answer register, and s3 beside the
+register write decode and the read mux, which stand in the strip next to ``pred_off``. No base
+cell changes.
 
 ===================  =====================  ======================================================
 RTL                  Spares                 Function
 ===================  =====================  ======================================================
 ``u_apb.ind_off``    apb1 flop0             the register, already on the ungated clock and in a
                                             chain
-CTRL write           apb1 nand1, s0 nor1    ``write_done & held_strobe & held_index == 1``, from
-                                            terms that synthesis shares among the registers
-next state           apb1 inv0, inv1,       ``write ? wdata[1] : ind_off & released``, one AOI22
-                     nand0, aoi22
-CTRL read bit 1      s0 nor0, nand0,        the answer register's access term gains
-                     inv0, nand1            ``mask & held_index == 1 & ind_off``
-``result_hit`` gate  ind nor0               ``released & ~ind_off`` on the reset input of the AND
+CTRL write           s3 nor1, buf4          ``write_done & held_strobe & held_index == 1``, from
+                                            the write strobe of every register and the index
+                                            decode, driven 200 um west to apb1
+next state           apb1 inv0, inv1,       ``write ? wdata[1] : ind_off & released``, one AOI22,
+                     nand0, nor1, aoi22     with nor1 as the inverter of ``wdata[1]``
+CTRL read bit 1      s3 buf2, s1 nor0,      the answer register's access term gains
+                     s0 nand0, nand1, inv0  ``mask & held_index == 1 & ind_off``
+``result_hit`` gate  ind nor0               ``released & ~ind_off`` on the reset input of the OA21
                                             that feeds ``result_hit``
 ===================  =====================  ======================================================
 
 Two places needed care. The answer register's read bit also feeds its hold term, so the new
-term joins only the access term, on the AND-OR's A1 input, which arrives before its critical
-input. And the base's own CTRL write strobe runs on M6 and M7, so the write is made again from
-its terms, which the change reaches on lower layers. The flop is an SDFH with
-only QN, so the register is read inverted, as every flop of the design is.
+term joins only the access term, on the OAI21's A2 input, which has 37 ps more setup slack than
+its critical input. And the write strobe and the index decode come from small gates about 200 um
+east of the flop and 100 um east of s1, too weak for the new wire, so the write leaves s3
+through a spare BUFx4 and the decode through a spare BUFx2. The flop is an SDFH with only QN, so
+the register is read inverted, as every flop of the design is.
 
 .. image:: pictures/btb_top_ind_off_west.png
    :width: 750
 
-The picture shows the base's west region with IND_OFF as routed, bank 0 at the right, with only
-the 23 touched nets drawn: red where a spare in use drives the net and cyan for the other nets
-whose pins changed. The close-ups below it show the clusters apb1, ind and s0 with the twelve
-spares in use filled (rulers in um), and ``make picture-ind-off-west`` draws it from the routed
-DEF and the metal stage's list of touched nets.
+The picture shows the base's west region with IND_OFF as routed, and the strip over bank 0 as
+far as the s3 cluster, with only the 26 touched nets drawn: red where a spare in use drives the
+net and cyan for the other nets whose pins changed. The close-ups below it show the clusters
+apb1, ind, s0, s1 and s3 with the fourteen spares in use filled (rulers in um), and ``make
+picture-ind-off-west`` draws it from the routed DEF and the metal stage's list of touched nets.
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -222,10 +226,10 @@ Checks
 results. Each has the same limits, the patched copy as its design, the patched RTL's
 synthesized netlist as ``files.synth``, and a ``[frozen]`` table against the routed DEF before
 the change that keeps the base layers, the pins, the outline and the clock tree, and the masks
-V5 to V9 and M6 to M9. Only M1 to M5 and V1 to V4 change. In release 1.1 each touched net was
-routed whole, so read bit 1 (``_07321_``), which lost one pin and gained another, lost its
-46 um on M6 and M7 and the change redid 13 masks (M1 to M7, V1 to V6). Release 1.2 keeps that
-trunk and redoes 9 (run record "IND_OFF on fewer masks").
+V5 to V9 and M6 to M9. Only M1 to M5 and V1 to V4 change. Read bit 1 (``net17399``) loses one
+pin and gains another and keeps its 62 um on M6 and M7. In release 1.1 each touched net was
+routed whole, so such a trunk came back on M2 to M5 and the change redid 13 masks (M1 to M7,
+V1 to V6). Keeping it, the change redoes 9 (run record "IND_OFF on fewer masks").
 
 Results
 ~~~~~~~

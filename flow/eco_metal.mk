@@ -96,8 +96,8 @@ $(ECO_METAL_BAD_DIR)/refused.txt: flow/eco_metal.tcl tests/cases/eco_metal/move_
 # Picture of the base's west region with IND_OFF
 # It reads the routed result and the stage's list of touched nets as they stand and fails if one
 # is missing, so drawing it never starts the metal stage. The region is the west region with the
-# strip over bank 0 as far as the s0 cluster. Three close-ups of 496 pixels with two gaps of 6
-# span the region's 1500.
+# strip over banks 0 and 1 as far as the s3 cluster. Five close-ups of 295 pixels with four gaps
+# of 6 span the region's 1500.
 IND_OFF_WEST_PICTURE := doc/pictures/btb_top_ind_off_west.png
 IND_OFF_WEST_DIR := $(BUILD)/pictures_west
 IND_OFF_WEST_INPUTS := $(ECO_METAL_BASE_DIR)/eco/btb_top.def $(ECO_METAL_BASE_DIR)/eco_metal/patch/touched_nets.txt \
@@ -108,7 +108,7 @@ picture-ind-off-west:
 	@for file in $(IND_OFF_WEST_INPUTS); do test -s $$file || { echo "picture-ind-off-west: no $$file"; exit 1; }; done
 	@rm -rf $(IND_OFF_WEST_DIR)/closeups && mkdir -p $(IND_OFF_WEST_DIR)
 	@DESIGN_NAME=btb_top DEF_FILE=$(ECO_METAL_BASE_DIR)/eco/btb_top.def HIGHLIGHT_NETS=$(ECO_METAL_BASE_DIR)/eco_metal/patch/touched_nets.txt \
-	ADDITIONAL_LEFS="$(BLOCK_LEFS_btb_top)" IMAGE_AREA="0 76 120 144.18" LEGEND_AT="21 113" IMAGE_WIDTH=1500 CLOSEUP_WIDTH=496 \
+	ADDITIONAL_LEFS="$(BLOCK_LEFS_btb_top)" IMAGE_AREA="0 76 260 144.18" LEGEND_AT="2 124" LEGEND_STEP=5 IMAGE_WIDTH=1500 CLOSEUP_WIDTH=295 \
 	IMAGE_FILE=$(IND_OFF_WEST_DIR)/overview.png CLOSEUP_DIR=$(IND_OFF_WEST_DIR)/closeups \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_settings -gui -exit -threads $(THREADS) flow/picture_region.tcl \
 	> $(IND_OFF_WEST_DIR)/picture.log 2>&1 || { tail -n 20 $(IND_OFF_WEST_DIR)/picture.log; exit 1; }

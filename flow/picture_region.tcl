@@ -80,11 +80,14 @@ dict for {cluster box} $cluster_boxes {
 
 if {[info exists ::env(LEGEND_AT)]} {
     lassign $::env(LEGEND_AT) legend_x legend_y
+    set step 2.5
+    if {[info exists ::env(LEGEND_STEP)]} { set step $::env(LEGEND_STEP) }
     gui::add_label $legend_x $legend_y "nets driven by the spares in use" "left center" red 15
-    gui::add_label $legend_x [expr {$legend_y - 2.5}] "other nets with a changed pin" "left center" cyan 15
-    gui::add_label $legend_x [expr {$legend_y - 5.0}] "clusters with spares in use, filled below" "left center" yellow 15
-    gui::add_label $legend_x [expr {$legend_y - 7.5}] "clusters with none in use" "left center" gray 15
-    gui::add_ruler $legend_x [expr {$legend_y - 10.5}] [expr {$legend_x + 10}] [expr {$legend_y - 10.5}]
+    gui::add_label $legend_x [expr {$legend_y - $step}] "other nets with a changed pin" "left center" cyan 15
+    gui::add_label $legend_x [expr {$legend_y - 2 * $step}] "clusters with spares in use, filled below" "left center" yellow 15
+    gui::add_label $legend_x [expr {$legend_y - 3 * $step}] "clusters with none in use" "left center" gray 15
+    set ruler_y [expr {$legend_y - 4.2 * $step}]
+    gui::add_ruler $legend_x $ruler_y [expr {$legend_x + 10}] $ruler_y
 }
 
 # Only the highlighted nets are drawn, over the cells' outlines, fill and taps apart.
