@@ -55,8 +55,7 @@
       "+test=review +seed=7",
       "+test=fill_race +seed=8",
       "+test=scrub_loop +seed=9",
-      "+test=far_branch +seed=10",
-      "+test=recycle_wrap +seed=12"
+      "+test=far_branch +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,8 +55,7 @@
       "+test=review +seed=7 +period_ns=0.8",
       "+test=fill_race +seed=8 +period_ns=0.8",
       "+test=scrub_loop +seed=9 +period_ns=0.8",
-      "+test=far_branch +seed=10 +period_ns=0.8",
-      "+test=recycle_wrap +seed=12 +period_ns=0.8"
+      "+test=far_branch +seed=10 +period_ns=0.8"
     ],
     "timescale": "1ns/1ps"
   },

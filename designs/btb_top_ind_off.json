@@ -65,8 +65,7 @@
       "+test=fill_race +seed=8",
       "+test=scrub_loop +seed=9",
       "+test=far_branch +seed=10",
-      "+test=ind_off +seed=11",
-      "+test=recycle_wrap +seed=12"
+      "+test=ind_off +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

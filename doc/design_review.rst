@@ -293,5 +293,6 @@ release 1.2, and its fix, which every top level of the design now carries.
        stale bit is held from the take until the next take, set by the flag, a bump of its
        slot or a generation mismatch. The update is then dropped at issue however many
        recycles came while it waited.
-     - bench run ``recycle_wrap``; the bench's epoch check, which now places a resolution in
-       the latest epoch of its generation; run record "Recycle against a waiting resolution"
+     - bench run ``scrub_loop`` (its recycle-wrap cases); the bench's epoch check, which now
+       places a resolution in the latest epoch of its generation; run record "Recycle against a
+       waiting resolution"

@@ -145,28 +145,34 @@ last column names the findings of the design review (Design review) that each ru
      - A loop with two idle cycles per taken branch and one resolution per iteration while a
        slot is recycled nine times, which needs two sweeps; then a resolution of generation
        ``g`` waits in the queue through seven bumps and another is held across the sweep, and
-       both are dropped
-     - N2
+       both are dropped.
+
+       Once the block is quiet and no sweep runs, the recycle-wrap cases follow. They hold
+       resolutions across eight recycles of their slot in all, split between the branch unit
+       and the block, with a sweep completed in between so that the seven-bump limit lets the
+       eighth through. Slot 17 is held across one recycle and waits through seven more while
+       lookups take every slot. In other slots seven are held and the eighth comes while the
+       resolution waits in the queue behind another, at the edge that writes the one ahead, at
+       the accepting edge (alone and queued), one edge later as it is staged, and at the edge
+       of its issue slot. Each must be dropped: DROPPED counts it, UPDATES does not, and the
+       slot's next lookup misses. A slot with eight recycles requested while its resolution
+       waits gets seven, and the eighth waits with ``slot_ack`` low until the resolution has
+       been dropped. Resolutions of slots not recycled, queued alongside, and slot 17 trained
+       again at its current generation must be written and hit. STATUS and SLOT_INFO are read
+       at each step.
+
+       Last, eight resolutions of slot 28 wait behind lookups, one staged and seven in the
+       queue, and a single bump brings the slot's generation round to theirs, so that only
+       each queue entry's recycled flag drops them. Two such rounds move the queue's write
+       pointer by 14, and every one of the 8 entries holds such a resolution at least once.
+       ``+test=recycle_wrap`` runs these cases alone, after the usual start
+     - N2, D1
    * - ``+test=far_branch +seed=10``
      - A conditional branch at word ``0x3FFFFFFFFF8`` with target ``0x40000000010`` must come
        back as type 1 with the full target, from main and then from L0, from offsets 0 and 8;
        a near branch after it; the last word of the address space; a far branch backwards; the
        far branch made near, far again and removed
      - N3, R7
-   * - ``+test=recycle_wrap +seed=12``
-     - Resolutions held across eight recycles of their slot in all, split between the branch
-       unit and the block, with a sweep completed in between so that the seven-bump limit lets
-       the eighth through. Slot 17 is held across one recycle and waits through seven more
-       while lookups take every slot. In other slots seven are held and the eighth comes while
-       the resolution waits in the queue behind another, at the edge that writes the one ahead,
-       at the accepting edge (alone and queued), one edge later as it is staged, and at the
-       edge of its issue slot. Each must be dropped: DROPPED counts it, UPDATES does not, and
-       the slot's next lookup misses. A slot with eight recycles requested while its resolution
-       waits gets seven, and the eighth waits with ``slot_ack`` low until the resolution has
-       been dropped. Resolutions of slots not recycled, queued alongside, and slot 17 trained
-       again at its current generation must be written and hit. STATUS and SLOT_INFO are read
-       at each step
-     - D1
 
 R1 is covered by the latency check in every run, R11 by the four-state simulation of every
 run, and R2 by the floorplan check rather than the testbench. Sign-off's bench check of commit
@@ -454,6 +460,26 @@ and ``make mutant-equiv-control`` in 80 s. Every run here is on the frozen RTL.
 
 An earlier survivor of the top, the sweep start condition of ``old_count`` in the epoch unit
 stuck at 0 for one slot, is caught by the epoch run since commit 50e7264.
+
+A draw on the top with the queue fix left one survivor, the recycled flag of queue entry 6
+never set (``u_update_queue.g_entry[6].flag``, the value after its reset arm stuck at 0). The
+recycle-wrap cases of that time let the flag alone decide a drop only in the entries that
+their resolutions happened to reach, and entry 6 was not one of them. The slot 28 rounds at the
+end of those cases (section "Runs") now place such a resolution in every entry. We made the
+mutant by hand in a copy of the RTL, for entry 6 and for each other entry, and the scrub_loop
+run fails on every one. With entry 6 it first fails on the UPDATES read at edge 18349 and then
+on the counters:
+
+.. code-block:: text
+
+   BENCH FAIL [15613.598 ns, edge 18433] slot 28, round 0, bumped once in the queue: UPDATES
+   and DROPPED went up by 1 and 7, expected 0 and 8
+
+The lookup of slot 28 that follows hits the dropped branch. Before the rounds were added, the
+recycle-wrap run passed with the flag of entry 3 or entry 6 held at 0 and failed with entry 0.
+The six hand-made mutants of the fix (flag never set, stale bit not held, accepting-edge bump
+ignored, take-edge bump ignored, flag not written with the entry, broadcast of the take's cycle
+left out) still fail the scrub_loop run, between edges 13863 and 15598.
 
 Reset of the routed netlists
 ----------------------------

@@ -2337,6 +2337,11 @@ module btb_tb;
                 "slot 9 after the dropped resolution");
     apb_write(12'h020, 9);
     apb_read(12'h024, data);
+
+    // the recycle-wrap cases, from a quiet block with no sweep running
+    wait_quiet();
+    wait_sweep_idle();
+    recycle_wrap_cases();
   endtask
 
   // ------------------------------------------------------------------
@@ -2514,13 +2519,11 @@ module btb_tb;
     apb_read(12'h024, info);
   endtask
 
-  task automatic test_recycle_wrap();
+  task automatic recycle_wrap_cases();
     int held_slots [6] = '{19, 20, 21, 23, 24, 26};
     logic [31:0] data;
     longint start;
     int acks;
-
-    start_core();
 
     // the failing case's branch in slot 17, one branch in each other slot
     wrap_packet[17] = 42'h1a3_6c87_c9f7;
@@ -2705,6 +2708,43 @@ module btb_tb;
     wait_updates_done();
     expect_counters(1, 0, "slot 17 trained again");
     expect_wrap_hit(17, "slot 17 trained again");
+
+    // Slot 28 in every queue entry: eight resolutions wait behind lookups, the first staged and
+    // seven in the queue, and one bump brings the slot's generation round to theirs. Only each
+    // entry's recycled flag then drops it. Two rounds move the write pointer by 14, so every one
+    // of the 8 entries holds such a resolution once.
+    wrap_packet[28] = {random32(), random32()};
+    wrap_hist[28] = random32();
+    wrap_word[28] = 6;
+    wrap_target[28] = near_target(branch_at(wrap_packet[28], 0), {random32(), random32()});
+    acks = acks_seen;
+    repeat (7) push_recycle(28);
+    wait_recycles_done();
+    if (acks_seen - acks != 7)
+      fail($sformatf("%0d of 7 recycles of slot 28 acknowledged", acks_seen - acks));
+    wait_quiet();
+    wait_sweep_idle();
+    for (int round = 0; round < 2; round++) begin
+      mark_counters();
+      start_stream();
+      repeat (8) resolve_wrap(28, current_gen(28) + 3'd1);
+      wait_accepted();
+      tick();
+      expect_waiting(8, $sformatf("slot 28, round %0d", round));
+      push_recycle(28);
+      wait_recycles_done();
+      tick(4);
+      stop_stream();
+      wait_updates_done();
+      expect_counters(0, 8, $sformatf("slot 28, round %0d, bumped once in the queue", round));
+      expect_wrap_miss(28, $sformatf("slot 28 after round %0d", round));
+      wait_sweep_idle();
+    end
+  endtask
+
+  task automatic test_recycle_wrap();
+    start_core();
+    recycle_wrap_cases();
   endtask
 
   // ------------------------------------------------------------------

@@ -369,7 +369,7 @@
      apb_expect_value(12'h007, 0, "CTRL cleared");
  
      // SLOT_SEL and its strobe
-@@ -2708,6 +2784,350 @@
+@@ -2748,6 +2824,350 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -720,7 +720,7 @@
    // run
  
    initial begin
-@@ -2764,6 +3184,11 @@
+@@ -2804,6 +3224,11 @@
      slot_sel_alternative_valid = 0;
      slot_sel_alternative = 0;
      stream_on = 0;
@@ -732,7 +732,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2817,6 +3242,13 @@
+@@ -2857,6 +3282,13 @@
        "scrub_loop": test_scrub_loop();
        "far_branch": test_far_branch();
        "recycle_wrap": test_recycle_wrap();
