@@ -70,21 +70,23 @@ $(HANDOFF_DIR)/logs/$(1)-$(call design_of,$(2))-$(5)-plain.txt: $(HANDOFF_DIR)/$
 endef
 
 # $(call handoff_rules,REVISION)
+# The sessions read the top's database, which the metal ECO writes a stage after its DEF, so
+# the stamps wait for both when stages run side by side.
 define handoff_rules
 # Top views
 $(call stamp_rule,$(HANDOFF_DIR)/stamps/$(1)-views,$(call level_settings,$(call handoff_top,$(1))) flow/abstract.tcl $(call handoff_sdc_inputs,$(1)) $(call handoff_def,$(1)) $(call handoff_top_inputs,$(1)))
-$(HANDOFF_DIR)/stamps/$(1)-views: $(call handoff_def,$(1)) $(call handoff_top_inputs,$(1))
+$(HANDOFF_DIR)/stamps/$(1)-views: $(call handoff_def,$(1)) $(HANDOFF_ODB_$(1)) $(call handoff_top_inputs,$(1))
 $(HANDOFF_DIR)/$(1)/btb_top.lef: $(HANDOFF_DIR)/$(1)/btb_top_slow.lib ;
 
 # Netlist of the routed top
 $(call stamp_rule,$(HANDOFF_DIR)/stamps/$(1)-netlist,flow/common.tcl flow/netlist.tcl $(call handoff_def,$(1)))
-$(HANDOFF_DIR)/stamps/$(1)-netlist: $(call handoff_def,$(1))
+$(HANDOFF_DIR)/stamps/$(1)-netlist: $(call handoff_def,$(1)) $(HANDOFF_ODB_$(1))
 $(HANDOFF_DIR)/$(1)/btb_top.v: $(HANDOFF_DIR)/stamps/$(1)-netlist $(BLOCK_LEFS_$(call handoff_top,$(1)))
 	$$(call pnr_run,$(call handoff_top,$(1)),flow/netlist.tcl,$(HANDOFF_ODB_$(1)),$(HANDOFF_DIR)/$(1)/btb_top.odb,,$(HANDOFF_DIR)/logs/$(1)-btb_top-netlist.log)
 
 # SDC of each mode at both levels
 $(call stamp_rule,$(HANDOFF_DIR)/stamps/$(1)-btb_top-sdc,$(call level_settings,$(call handoff_top,$(1))) flow/timing.tcl flow/handoff_sdc.tcl $(call handoff_sdc_inputs,$(1)) $(call handoff_def,$(1)) $(call handoff_top_inputs,$(1)))
-$(HANDOFF_DIR)/stamps/$(1)-btb_top-sdc: $(call handoff_def,$(1)) $(call handoff_top_inputs,$(1))
+$(HANDOFF_DIR)/stamps/$(1)-btb_top-sdc: $(call handoff_def,$(1)) $(HANDOFF_ODB_$(1)) $(call handoff_top_inputs,$(1))
 $(call stamp_rule,$(HANDOFF_DIR)/stamps/$(1)-btb_bank-sdc,$(call level_settings,$(call handoff_bank,$(1))) flow/timing.tcl flow/handoff_sdc.tcl $(call sdc_inputs,$(call handoff_bank,$(1))) $(basename $(call handoff_bank_odb,$(1))).def)
 $(HANDOFF_DIR)/stamps/$(1)-btb_bank-sdc: $(basename $(call handoff_bank_odb,$(1))).def
 
