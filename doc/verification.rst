@@ -55,7 +55,10 @@ An APB access is answered at a ``clk`` edge that the interface description leave
 read must match the model's register at one of the edges of its window, and a write takes
 effect in the model when it completes. Writes that change predictions (``CTRL``) and counter
 clears are made only while nothing is in flight, so their exact edge does not matter. Counters
-are read exactly once traffic has stopped, and within their window while it runs.
+are read exactly once traffic has stopped, and within their window while it runs. STATUS bits
+[23:16] are looser than the interface: the bench accepts the count of scrub rows read as well as
+the count of rows written, which the interface gives, so a read that falls between a row's read
+and its write is not judged.
 
 Runs
 ----
@@ -456,7 +459,8 @@ searched, is proved at the bank as the script's own control (``make mutant-equiv
 ``make mutant-equiv THREADS=5`` ran every proof and refused case at commit 4fa8eb5 in 646 s and
 passed: both survivors proved in every view, and the three comparisons that must find a
 difference refused with answer 1 (141 s, 156 s and 48 s). ``make mutant-bench`` passed in 7 s
-and ``make mutant-equiv-control`` in 80 s. Every run here is on the frozen RTL.
+and ``make mutant-equiv-control`` in 80 s. Every run here is on the RTL of commit 4fa8eb5, before
+the update queue's recycle fix, and none was run again after it.
 
 An earlier survivor of the top, the sweep start condition of ``old_count`` in the epoch unit
 stuck at 0 for one slot, is caught by the epoch run since commit 50e7264.

@@ -2,8 +2,11 @@ Layout pictures
 ===============
 
 These pictures are generated: flow/picture.tcl draws a level's DEF with OpenROAD, as
-``make route`` does for build/LEVEL/route/LEVEL.png. The committed copies are drawn 800
-pixels wide from the release 1.1 layouts named in the README, with
+``make route`` does for build/LEVEL/route/LEVEL.png. The committed copies of the tops are drawn
+from the layouts of commit 33bb04a, which carry the update queue's recycle fix (base with IND_OFF
+DEF 827c1cf3, I/O ECO revision with IND_OFF ec5a9e77, the grade's top e9b4e0fd, the compact
+derivative 5289356e), and the banks' from their unchanged layouts. The base is drawn 800 pixels
+wide with
 
 ::
 
@@ -17,12 +20,12 @@ from build/btb_bank/route/btb_bank.def without the bank's LEF. The IND_OFF chang
 short wires in the west region, which do not show at this size.
 
 ``btb_top_1g25_route.png`` and ``btb_bank_1g25_route.png`` show the 1.25 GHz grade's routed
-levels of release 1.2, drawn alike from build/btb_top_1g25/route/btb_top_1g25.def (with
+levels, drawn alike from build/btb_top_1g25/route/btb_top_1g25.def (with
 build/btb_bank_1g25/abstract/btb_bank.lef) and build/btb_bank_1g25/route/btb_bank_1g25.def,
 with ``GRADE=1g25`` set. ``btb_top_ind_off_west.png`` is drawn by ``make picture-ind-off-west``
 (ECO document, IND_OFF in metal).
 
-``btb_top_compact_route.png`` shows the compact derivative's routed top (route DEF 51ead911),
+``btb_top_compact_route.png`` shows the compact derivative's routed top (route DEF 5289356e),
 with its relays in the channel between the bank rows, and ``btb_top_compact_trial_route.png``
 its first trial of commit b274234 (route DEF 259b43f7), which has none. Both are drawn 1200
 pixels wide by flow/picture.tcl, as above.
@@ -31,7 +34,7 @@ Congestion maps
 ---------------
 
 ``btb_top_compact_congestion.png`` and ``btb_top_compact_trial_congestion.png`` are congestion
-maps of the same two layouts at global route (global route DEFs f04492c9 and a481ab9d). Each
+maps of the same two layouts at global route (global route DEFs a1971097 and a481ab9d). Each
 shows the horizontal layers (M2, M4, M6) above and the vertical layers (M3, M5, M7) below, in
 bins of 4 by 4 gcells (2.28 um). A bin is coloured by its demand over its capacity, from white
 at 0% through yellow and red to dark red at 100%. Magenta is over capacity and grey is a bin
