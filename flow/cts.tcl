@@ -67,32 +67,7 @@ if {[llength $covered]} {
 }
 
 # Port buffers
-# Sign-off wants a buffer or an inverter at every input and takes a register at an output.
-# Placement leaves a few ports on plain logic, or an input on a register, such as a reset on its
-# synchronizer's first flop; each gets a buffer of its own, which the later repairs keep.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set bare {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || (!$input && [$master isSequential])} continue
-        set cell [lindex [get_lib_cells */[$master getName]] 0]
-        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
-        lappend bare [$bterm getNet]
-        break
-    }
-}
-puts "Ports on plain logic: [llength $bare]"
-foreach net $bare {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
-}
-if {[llength $bare]} { set_dont_touch [get_cells port_buffer*] }
+buffer_bare_ports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -109,6 +84,7 @@ read_built_constraints {estimate_parasitics -placement}
 
 # Repair
 repair_timing -setup
+buffer_bare_ports
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

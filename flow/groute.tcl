@@ -38,6 +38,7 @@ set before [list wns_before_repair_ps [format %.1f [worst_slack -max -scene slow
 global_route -start_incremental
 repair_design
 repair_timing -setup
+buffer_bare_ports
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

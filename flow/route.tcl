@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {[info exists slvt_recovery_margin]} {
     set recovered [recover_slvt $slvt_recovery_margin]
 }
+buffer_bare_ports
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

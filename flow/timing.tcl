@@ -31,6 +31,39 @@ proc read_built_constraints {parasitics} {
     {*}$parasitics
 }
 
+# Port buffers
+# Sign-off wants a buffer or an inverter at every input and takes a register at an output.
+# Placement leaves a few ports on plain logic, or an input on a register, such as a reset on its
+# synchronizer's first flop. Setup repair can also take out a buffer that a port drives, so each
+# stage looks again after it. Each port found gets a buffer of its own, which later repairs keep.
+proc buffer_bare_ports {} {
+    global port_buffer
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || (!$input && [$master isSequential])} continue
+            set cell [lindex [get_lib_cells */[$master getName]] 0]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
+            lappend bare [$bterm getNet]
+            break
+        }
+    }
+    puts "Ports on plain logic: [llength $bare] ([join [lmap net $bare { $net getName }]])"
+    foreach net $bare {
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    }
+    if {[llength $bare]} { set_dont_touch [get_cells port_buffer*] }
+    return [llength $bare]
+}
+
 # Insertion delay of a clock at its registers (early, late and their mean midpoint), the skew
 # between the earliest and the latest, derates included, and the midpoint at each macro's pin.
 # Clock gates are left out, as the port budgets leave them out.
