@@ -166,7 +166,8 @@ the request register's synchronous reset. The clock tree stage gives every bare 
 its own and keeps those from repair, but at that stage these ports drove placement buffers,
 which a later repair removed. The item is listed in signoff/pending
 (``btb_top_compact:electrical:port_buffers``). The fix, keeping every buffer that a port drives
-from the tree stage on, changes the flow of every level, and was not made in this run.
+from the tree stage on, changes the flow of every level, and was not made in this run. The fix
+that followed is in run record "Port buffers after repair".
 
 Not run
 -------

@@ -485,6 +485,106 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
      - 0
      - 0
      - 2,892
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_compact
+     - detailed route
+     - +41.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,032
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_compact
+     - whole sign-off, checkout
+     - +50.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 2,906
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_bank
+     - whole sign-off, record, clean clone
+     - +33.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,313
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top
+     - whole sign-off, record, clean clone
+     - +26.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,076
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_eco
+     - whole sign-off, record, clean clone
+     - +5.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,113
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_ind_off
+     - whole sign-off, record, clean clone
+     - +26.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,076
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_eco_ind_off
+     - whole sign-off, record, clean clone
+     - +5.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,113
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_bank_1g25
+     - whole sign-off, record, clean clone
+     - +31.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 9,342
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_1g25
+     - whole sign-off, record, clean clone
+     - +21.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3,135
+   * - :doc:`016-port-buffers`
+     - 17641d4
+     - btb_top_compact
+     - whole sign-off, record, clean clone
+     - +50.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 2,906
 
 .. toctree::
    :hidden:
@@ -504,3 +604,4 @@ figures that rest on the typical-only SRAM view are estimates. Area is standard-
    013-release-1.2-grade
    014-release-1.3-compact
    015-recycle-wrap
+   016-port-buffers

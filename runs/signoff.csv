@@ -104,16 +104,16 @@ btb_top_1g25,timed_endpoints,14647
 btb_top_1g25,wire_length_um,451847
 btb_top_compact,bench_cycles,10717
 btb_top_compact,bench_lookup_rate,1
-btb_top_compact,cell_area_um2,2891.53
+btb_top_compact,cell_area_um2,2905.94
 btb_top_compact,core_area_um2,128923
 btb_top_compact,die_area_um2,128923
 btb_top_compact,excepted_endpoints,988
 btb_top_compact,exceptions,17
-btb_top_compact,hold_slack_ns,0.008291
+btb_top_compact,hold_slack_ns,0.009939
 btb_top_compact,max_delays_ns,0.847
 btb_top_compact,period_ns,0.847
-btb_top_compact,power_mw,179.105
-btb_top_compact,setup_slack_ns,0.047733
+btb_top_compact,power_mw,179.133
+btb_top_compact,setup_slack_ns,0.050002
 btb_top_compact,synth_cells,8902
 btb_top_compact,timed_endpoints,14655
-btb_top_compact,wire_length_um,371571
+btb_top_compact,wire_length_um,371743

@@ -4,9 +4,9 @@ Layout pictures
 These pictures are generated: flow/picture.tcl draws a level's DEF with OpenROAD, as
 ``make route`` does for build/LEVEL/route/LEVEL.png. The committed copies of the tops are drawn
 from the layouts of commit 33bb04a, which carry the update queue's recycle fix (base with IND_OFF
-DEF 827c1cf3, I/O ECO revision with IND_OFF ec5a9e77, the grade's top e9b4e0fd, the compact
-derivative 5289356e), and the banks' from their unchanged layouts. The base is drawn 800 pixels
-wide with
+DEF 827c1cf3, I/O ECO revision with IND_OFF ec5a9e77, the grade's top e9b4e0fd), the compact
+derivative's from that of commit 17641d4 (DEF ad90e52d), and the banks' from their unchanged
+layouts. The base is drawn 800 pixels wide with
 
 ::
 
@@ -25,7 +25,7 @@ build/btb_bank_1g25/abstract/btb_bank.lef) and build/btb_bank_1g25/route/btb_ban
 with ``GRADE=1g25`` set. ``btb_top_ind_off_west.png`` is drawn by ``make picture-ind-off-west``
 (ECO document, IND_OFF in metal).
 
-``btb_top_compact_route.png`` shows the compact derivative's routed top (route DEF 5289356e),
+``btb_top_compact_route.png`` shows the compact derivative's routed top (route DEF ad90e52d),
 with its relays in the channel between the bank rows, and ``btb_top_compact_trial_route.png``
 its first trial of commit b274234 (route DEF 259b43f7), which has none. Both are drawn 1200
 pixels wide by flow/picture.tcl, as above.
@@ -34,7 +34,7 @@ Congestion maps
 ---------------
 
 ``btb_top_compact_congestion.png`` and ``btb_top_compact_trial_congestion.png`` are congestion
-maps of the same two layouts at global route (global route DEFs a1971097 and a481ab9d). Each
+maps of the same two layouts at global route (global route DEFs 3e1433d3 and a481ab9d). Each
 shows the horizontal layers (M2, M4, M6) above and the vertical layers (M3, M5, M7) below, in
 bins of 4 by 4 gcells (2.28 um). A bin is coloured by its demand over its capacity, from white
 at 0% through yellow and red to dark red at 100%. Magenta is over capacity and grey is a bin
